@@ -1,0 +1,33 @@
+# Stream security filter, level ssf
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/ssf.toml
+
+.PHONY: all check bench mutants model-test ci early signoff clean
+
+all: place
+
+-include flow/flow.mk
+-include model/murphi/model.mk
+
+# Sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+# Constraints and taps of the placed database
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# Everything CI runs on a landing
+ci: mutants model-test place early check-floorplan
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,175 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through the
+plan later. Each row below is a fault that a concrete case showed, with its fix
+and the testbench run or flow run that covers it. Testbench runs are named by
+their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - AW A (ID 1) misses and AW B (ID 2) hits and reaches the TU first. AXI
+       write data has no ID, so the TU writes A's beats to B's address.
+     - high
+     - AW leaves in acceptance order; a parked AW request holds every later
+       one. AR keeps order per ID.
+     - ``order``; every run checks AW order
+   * - DR-2
+     - With ready taken from the output credit alone, lost arbitrations
+       queued inside: 31% of sustained hits took 9 cycles or more, and a
+       ninth miss found the 8-entry miss queue full with nothing to stall it.
+     - high
+     - Ready needs an output credit, a miss-queue reservation and a free or
+       issuing ingress register. The bank is hashed from the pins. The credit
+       returns the cycle after the TU takes the result.
+     - ``hits`` (``FIGURE hit_latency``), ``walk_errors`` (16 distinct
+       misses a port)
+   * - DR-3
+     - A replay with priority, a lost round-robin and a fill on one bank gave
+       a 9 or 10 cycle hit, and one StreamID streamed on both ports starved
+       a fill, so a sync never completed.
+     - high
+     - Accepted requests win; a request that waited wins next cycle; replays
+       and maintenance take slots by dropping ready, forced after a bounded
+       wait. A hit is 7 cycles plus at most 1.
+     - ``mixed`` (``FIGURE hit_latency``); bank pipeline model
+   * - DR-4
+     - W and X share a level-1 index. W's walk reads the old descriptor,
+       invalidate X does not mark W, W refills the line, the sync completes
+       and X then walks through the old table.
+     - high
+     - Invalidate by StreamID marks stale every tracker with the same
+       level-1 index.
+     - ``sibling``; message model
+   * - DR-5
+     - A walk ending in SLVERR, DECERR or an invalid descriptor had no
+       outcome but another walk, so it looped, its followers filled the miss
+       queue and ready stayed low.
+     - high
+     - The fault code goes to the parked requests, which leave with it.
+       Faults are not cached.
+     - ``walk_errors``; message model
+   * - DR-6
+     - BIST started through the TAP in traffic: a lookup read a March row,
+       replays ran, and returning walks wrote between March elements.
+     - high
+     - BIST start acts as invalidate all: hold lookups, mark trackers stale,
+       drain, switch collars, sweep after March C-, release.
+     - ``bist``, ``bist_fault``
+   * - DR-7
+     - ``trst_n`` could not reset the TAP with tck stopped, and MBIST_CTRL
+       could power up with start set.
+     - high
+     - TAP controller, IR and MBIST_CTRL use flops cleared asynchronously,
+       left off the chains.
+     - four-state reset check with tck at 0; ``reset_edges``
+   * - DR-8
+     - Done at data return let the replay read the set before the fill write
+       and loop; a late miss opened a second tracker that wrote a duplicate
+       way; an invalidate of "the matching way" left a stale copy.
+     - medium
+     - Done after the fill write; the victim is the way already holding the
+       StreamID; invalidate clears every matching way; a request takes the
+       walk's outcome in the cycle the walk ends.
+     - bank pipeline model; assertion in the bank on duplicate ways
+   * - DR-9
+     - 53% utilization does not fit a 5:1 outline at about 50,000 instances:
+       the 84 um data macro fixes a core of about 430 x 84 um, of which
+       macros and cells fill about 41%.
+     - medium
+     - None possible by design. The outline stays 5:1 at the macro-bound
+       minimum and utilization is reported against 53% as an open target.
+     - floorplan script and placement utilization (runs records)
+   * - DR-10
+     - Twelve equal-width stripes cannot balance chains to 2%, because a
+       stripe with a data macro has about half the rows.
+     - medium
+     - Stripes are cut at equal scan-flop counts.
+     - placement check script (chain lengths)
+   * - DR-11
+     - A register read across a clk_fab reset could return a torn word or
+       run twice.
+     - medium
+     - An access that meets the fab reset is answered with ``reg_err``; the
+       fab side ignores a request already high when it leaves reset.
+     - ``resets``, ``reset_min``
+   * - DR-12
+     - Walk returns from before ``rst_fab_n`` reuse the IDs of new walks.
+     - medium
+     - Integration rule: ``rst_fab_n`` alone only with no walk read
+       outstanding, else with the NoC port's reset.
+     - ``resets`` keeps the rule
+   * - DR-13
+     - The sign-off cell limit of 100,000 lets synthesis reach 150,000 cells.
+     - medium
+     - No change. The count is an estimate; ``REGIONS`` is set at the first
+       synthesis to come nearest 50,000 instances.
+     - first synthesis record
+   * - DR-14
+     - ``rst_fab_n`` falls 200 ps before an edge while AR streams: the
+       synchronized reset asserts at once but the registered ready is still 1
+       at the edge, so a transfer is accepted into logic being reset.
+     - high
+     - Every valid and ready output and the BIST start is ANDed with the
+       domain's synchronized reset.
+     - ``reset_edges``
+   * - DR-15
+     - Software replaces S's level-1 descriptor, then sends invalidate all
+       and sync. Marking trackers at the start lets a lookup of S already in
+       the pipeline miss, get an unmarked tracker, read a walk cache row not
+       yet swept and fill the old entry after the sweep; marking at the end
+       lets an older walk write the old descriptor into a swept row.
+     - high
+     - The stale mark is applied throughout each invalidate, to every
+       matching tracker active or allocated in that window; the same for
+       BIST.
+     - ``sibling``; message model
+   * - DR-16
+     - X misses slowly; A, B and C miss on one set and fill first, C evicts
+       A. A replays, misses, finds its tracker done and replays again without
+       end.
+     - high
+     - A completed walk marks its parked requests done and frees the tracker;
+       a replay that misses starts or joins a walk.
+     - ``order``; message model
+   * - DR-17
+     - ``rst_fab_n`` alone discards accepted AW requests whose W beats already
+       wait at the TU, so the TU pairs later addresses with the wrong data.
+     - high
+     - Integration rule: ``rst_fab_n`` alone only after the bridge has stopped
+       and the TU has taken every accepted request; otherwise bridge and TU
+       are reset with it.
+     - ``resets`` keeps the rule
+   * - DR-18
+     - After one miss on a busy AW port, each departure admits one arrival
+       that parks again, so every AW request uses two lookup slots and the
+       two ports reach at most 1.5 lookups a clock.
+     - high
+     - While the head of a port's miss queue can replay or is replaying, that
+       port's ready stays low.
+     - ``order``
+   * - DR-19
+     - AW streams hits to bank 0 every clock; an AR replay to bank 0 loses to
+       accepted requests every cycle and waits as long as the stream lasts.
+     - high
+     - A replay is loaded into its own port's ingress register and arbitrates
+       as an accepted request, so the waiter rule bounds its wait to one cycle.
+     - ``order``
+   * - DR-20
+     - The TAP's clear came from a two-stage synchronizer on tck, so the TAP
+       ignored the first two TMS values after TRST* and ended in
+       Run-Test/Idle instead of Shift-DR.
+     - medium
+     - ``trst_n`` clears the TAP controller, IR and MBIST_CTRL directly; TMS
+       must be 1 while ``trst_n`` rises.
+     - ``reset_edges``; four-state reset check
