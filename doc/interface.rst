@@ -346,6 +346,10 @@ Where several apply, the first in the table wins.
      - NONE
      -
 
+A faulted result carries the request's own prot and cache. The bypass bit of
+an entry does not skip any check, it is only passed to ``tu_*_bypass``. Region
+mask bits at or above ``REGIONS`` allow nothing.
+
 Region ``r`` contains the address when ``REGION_BASE_LO[r].EN`` is 1 and
 base <= ``addr[51:12]`` <= limit. Only the first byte's address is compared.
 
@@ -444,8 +448,9 @@ address with no register reads 0 and ignores writes. Every register resets to
      - ERR_INJECT
      - RW
      - bit 0 flip entry bit 37 of the next fill, bit 1 flip entry bits 37 and
-       38, bit 2 flip tag bit 1 of the next filled way, bit 3 flip tag bits 1
-       and 2; the register clears when a fill takes it
+       38, bit 2 flip bit 1 of the next filled 17-bit tag way, bit 3 flip its
+       bits 1 and 2; where both bits of a pair are set the double flip is
+       made; the register clears when a fill of any bank takes it
    * - 0x024
      - ECC_STATUS
      - W1C

@@ -205,6 +205,9 @@ check bit makes the parity of the whole codeword even.
      - 6
      - 7
 
+A syndrome with a parity error that names no bit (tag syndromes 17 to 31,
+walk cache syndromes 52 to 63) is an uncorrectable error.
+
 On a read, the syndrome is the recomputed Hamming bits XOR the stored ones,
 and the parity error is the XOR of every stored bit. A parity error with a
 syndrome of ``c(j)`` is a single error in data bit ``j`` and is corrected. A
@@ -386,9 +389,12 @@ that StreamID walks afresh.
 
 A fill chooses its victim way in this order: the way whose valid bit is set
 and whose stored tag equals the StreamID's tag; a way that is invalid or has a
-tag error; the bit of the bank's LFSR (x^8 + x^6 + x^5 + x^4 + 1, seeded with
-1, advanced at every fill). So a set never holds two valid ways with one tag
-(DR-8). The fill rewrites the whole data row, keeping the other way's 64 bits
+tag error, way 0 first; bit 0 of the bank's LFSR. The LFSR is an 8-bit
+Fibonacci register for x^8 + x^6 + x^5 + x^4 + 1, seeded with 1, whose next
+value is ``{s[6:0], s[7] ^ s[5] ^ s[4] ^ s[3]}``; it is read before it advances
+and advances at every fill of its bank. So a set never holds two valid ways with
+one tag (DR-8). The first rule compares the stored valid and tag bits as they
+are, even in a way with a tag error. The fill rewrites the whole data row, keeping the other way's 64 bits
 as they were read.
 
 Commands, invalidation and sync
@@ -410,10 +416,14 @@ old row.
   that was active when the sync started has ended, and no result computed from
   a row read before those writes is still in the pipeline or in an output
   queue. The last rule is kept by marking every in-flight buffer slot whose
-  request is in edges 0 to 6 or in the output queue when the sync starts; a
-  mark clears when the TU takes that slot's result or the request parks. The
+  request is in edges 0 to 6, in the output queue or parked with a fault code
+  when the sync starts; a mark clears when the TU takes that slot's result or
+  the request parks without a fault code. Parked requests that are waiting,
+  walking or done replay after the sync's writes and need no mark. The
   sync completes when no mark and no such walk is left, and then presents
-  ``cmd_sync_valid`` until ``cmd_sync_ready``.
+  ``cmd_sync_valid`` until ``cmd_sync_ready``. It waits for nothing else, so
+  when every walk read is answered within L cycles and the TU takes every
+  result, a sync completes within 2L + 64 cycles of its start.
 
 Stale walks
 -----------

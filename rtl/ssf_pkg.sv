@@ -74,30 +74,22 @@ package ssf_pkg;
   // Extended Hamming code: data bit j is covered by the j-th integer
   // from 3 upward that is not a power of two, and the last check bit
   // makes the parity of the whole codeword even.
-  typedef logic [7:0] code_table_t [64];
-
-  function automatic code_table_t hamming_table();
-    code_table_t table_out;
-    int value;
-    value = 2;
-    for (int j = 0; j < 64; j++) begin
-      value = value + 1;
-      if ((value & (value - 1)) == 0) begin
-        value = value + 1;
-      end
-      table_out[j] = 8'(value);
-    end
-    return table_out;
+  function automatic logic [7:0] hamming_code(input int j);
+    int skipped;
+    skipped = 0;
+    if (j >= 1) skipped = 1;
+    if (j >= 4) skipped = 2;
+    if (j >= 11) skipped = 3;
+    if (j >= 26) skipped = 4;
+    return 8'(j + 3 + skipped);
   endfunction
-
-  localparam code_table_t HAMMING = hamming_table();
 
   function automatic logic [7:0] secded_check(input logic [63:0] data, input int k, input int m);
     logic [7:0] check;
     logic [7:0] code;
     check = '0;
     for (int j = 0; j < k; j++) begin
-      code = HAMMING[j];
+      code = hamming_code(j);
       for (int i = 0; i < m; i++) begin
         if (code[i]) begin
           check[i] = check[i] ^ data[j];
@@ -138,7 +130,7 @@ package ssf_pkg;
     logic [63:0] fixed;
     fixed = data;
     for (int j = 0; j < k; j++) begin
-      if (syndrome[m] && (syndrome[7:0] & ((8'd1 << m) - 8'd1)) == HAMMING[j]) begin
+      if (syndrome[m] && (syndrome[7:0] & ((8'd1 << m) - 8'd1)) == hamming_code(j)) begin
         fixed[j] = ~data[j];
       end
     end
