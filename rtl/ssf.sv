@@ -2,7 +2,7 @@
 module ssf
   import ssf_pkg::*;
 #(
-  parameter int REGIONS = 16
+  parameter int REGIONS = 20
 ) (
   // Clocks and resets
   input  logic         clk_fab,

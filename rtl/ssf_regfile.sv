@@ -2,7 +2,7 @@
 module ssf_regfile
   import ssf_pkg::*;
 #(
-  parameter int REGIONS = 16
+  parameter int REGIONS = 20
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

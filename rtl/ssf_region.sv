@@ -6,7 +6,7 @@
 module ssf_region
   import ssf_pkg::*;
 #(
-  parameter int REGIONS = 16
+  parameter int REGIONS = 20
 ) (
   input  logic                              clk,
 

@@ -7,7 +7,7 @@ module ssf_result
   import ssf_pkg::*;
 #(
   parameter int PORT = 0,
-  parameter int REGIONS = 16
+  parameter int REGIONS = 20
 ) (
   input  logic                clk,
   input  logic                rst_n,

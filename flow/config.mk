@@ -1,0 +1,51 @@
+# Stream security filter, one flat level on ASAP7
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = ssf
+export DESIGN_NICKNAME = ssf
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+REGIONS ?= 20
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/ssf_pkg.sv $(filter-out %/ssf_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_TOP_PARAMS = REGIONS $(REGIONS)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ssf_flow.sdc
+
+# Libraries: LVT first gives the flops and clock buffers, SLVT is held to 28% of cells
+export ASAP7_USE_VT = LVT RVT SLVT
+MACRO_NAMES = fakeram_256x128 fakeram7_256x34 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 938
+
+# Floorplan: 312 rows of core in a 5:1 die, derived in flow/floorplan.py
+export DIE_AREA = 0 0 432 86.4
+export CORE_AREA = 1.08 1.08 430.92 85.32
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+
+# Routing: signals on M1 to M7, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Repair and reports
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
