@@ -5,12 +5,11 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ssf.toml
 
-.PHONY: all check bench mutants model-test ci early signoff clean
+.PHONY: all bench mutants model model-test ci early signoff clean
 
 all: place
 
 -include flow/flow.mk
--include model/murphi/model.mk
 
 # Sign-off groups that need only the sources
 bench:
@@ -18,6 +17,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Protocol models, outside CI (several minutes)
+model:
+	$(MAKE) -C model/murphi model
 
 model-test:
 	$(PYTHON) -m pytest -q tests

@@ -173,3 +173,12 @@ their ``+test=`` argument.
      - ``trst_n`` clears the TAP controller, IR and MBIST_CTRL directly; TMS
        must be 1 while ``trst_n`` rises.
      - ``reset_edges``; four-state reset check
+   * - DR-21
+     - A request parked with a walk fault (an invalid STE, say) waits behind
+       an older miss. Software fixes the STE, invalidates it and syncs. The
+       parked request holds no sync mark, so the sync completes and the
+       request then leaves with the old fault.
+     - medium
+     - The sync mark also covers requests parked with a fault code, so they
+       leave before the sync completes.
+     - message model (old rule ``FAULTED_UNMARKED``); ``sibling``
