@@ -55,6 +55,7 @@ module ssf_reg_port (
   logic [9:0]  field_addr;
   logic [31:0] field_wdata;
   logic [31:0] rdata_fab;
+  logic        err_fab;
 
   ssf_sync #(.WIDTH(1), .STAGES(2)) u_req_sync (
     .clk (clk_fab),
@@ -115,7 +116,7 @@ module ssf_reg_port (
             port_state <= P_DONE;
             req_cfg <= 1'b0;
             ack_q <= 1'b1;
-            reg_err <= 1'b0;
+            reg_err <= err_fab;
             reg_rdata <= rdata_fab;
           end
         end
@@ -145,15 +146,18 @@ module ssf_reg_port (
   end
 
   // Fab side
-  // After its reset the fab side waits for the request to be low once, so
-  // a request that was already high is neither run nor run again.
+  // A request that is already high when the fab side leaves its reset is
+  // acknowledged with an error and not run, so it is neither repeated nor
+  // left waiting when the front end did not see a short reset.
   fab_state_t fab_state;
   logic       armed;
   logic       fab_start;
+  logic       fab_refuse;
   logic       access_clk;
   logic       rdata_clk;
 
   assign fab_start = (fab_state == F_IDLE) && req_fab && armed;
+  assign fab_refuse = (fab_state == F_IDLE) && req_fab && !armed;
 
   always_ff @(posedge clk_fab) begin
     if (!fab_rst_n) begin
@@ -170,6 +174,9 @@ module ssf_reg_port (
         F_IDLE: begin
           if (fab_start) begin
             fab_state <= F_BUSY;
+          end else if (fab_refuse) begin
+            fab_state <= F_ACK;
+            ack_fab <= 1'b1;
           end
         end
         F_BUSY: begin
@@ -204,13 +211,14 @@ module ssf_reg_port (
   // Held from the acknowledge until the next access completes
   ssf_clock_gate u_rdata_gate (
     .clk     (clk_fab),
-    .en      (fab_state == F_BUSY && acc_done),
+    .en      ((fab_state == F_BUSY && acc_done) || fab_refuse),
     .scan_en (scan_en),
     .gclk    (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    rdata_fab <= acc_rdata;
+    rdata_fab <= fab_refuse ? 32'd0 : acc_rdata;
+    err_fab <= fab_refuse;
   end
 
 endmodule

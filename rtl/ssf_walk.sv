@@ -171,6 +171,7 @@ module ssf_walk
   logic [SID_W-1:0]        cmd_sid_q;
   logic                    cmd_ready_q;
   logic                    cmd_accept;
+  logic                    cmd_taken_q;
   logic                    window_all;
   logic                    window_sid;
   logic                    window_open;
@@ -194,6 +195,7 @@ module ssf_walk
 
   // Bank hand-over
   logic [BANKS-1:0]        mt_valid_q;
+  logic [BANKS-1:0]        mt_stale_q;
   logic [BANKS-1:0]        mt_cmd_q;
   logic [BANKS-1:0]        mt_inj_q;
   logic [TRK_W-1:0]        mt_owner_q [BANKS];
@@ -401,6 +403,25 @@ module ssf_walk
   logic [TRK_W-1:0]        lk2_id;
   logic [3:0]              lk2_tag;
   logic [L2PTR_W-1:0]      lk2_page;
+  logic [L2PTR_W-1:0]      base_in_q;
+  logic [L2PTR_W-1:0]      base_q;
+  logic [L2PTR_W-4:0]      base_up_q;
+  logic [3:0]              page_low;
+  logic                    page_carry;
+
+  // Level-1 page
+  // STRTAB_BASE comes from the far register file and is quasi-static, so it
+  // is registered here and its upper bits are incremented a cycle ahead. The
+  // page add then needs only three bits and a carry select. base_q and
+  // base_up_q load at the same edge, so a write never mixes old and new.
+  always_ff @(posedge clk) begin
+    base_in_q <= strtab_base;
+    base_q <= base_in_q;
+    base_up_q <= base_in_q[L2PTR_W-1:3] + (L2PTR_W-3)'(1);
+  end
+
+  assign page_low = {1'b0, base_q[2:0]} + {1'b0, lk1_tag[3:1]};
+  assign page_carry = page_low[3];
   logic [WC_ROW_W-1:0]     row_q;
   logic                    row_clk;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -429,7 +450,7 @@ module ssf_walk
     lk1_tag <= lk0_tag;
     lk2_id <= lk1_id;
     lk2_tag <= lk1_tag;
-    lk2_page <= strtab_base + L2PTR_W'(lk1_tag[3:1]);
+    lk2_page <= {page_carry ? base_up_q : base_q[L2PTR_W-1:3], page_low[2:0]};
   end
 
   ssf_clock_gate u_row_gate (
@@ -560,7 +581,9 @@ module ssf_walk
     end
     ar_pick = rr_pick(ar_req, ar_ptr_q);
     ar_index = index_of(ar_pick);
-    ar_load = (ar_req != '0) && (!ar_valid_q || wlk_arready);
+    // Loading only into an empty register keeps wlk_arready out of the
+    // tracker arbitration, at the cost of one read every two cycles.
+    ar_load = (ar_req != '0) && !ar_valid_q;
     ar_grant = ar_load ? ar_pick : '0;
     if (state_q[ar_index] == T_L1_AR) begin
       ar_addr_d = {data_q[ar_index][L2PTR_W-1:0], sid_q[ar_index][16:9], 4'h0};
@@ -620,7 +643,7 @@ module ssf_walk
       bank_free[b] = !mt_valid_q[b] && !cmd_mt_req_q[b];
     end
     for (int t = 0; t < TRACKERS; t++) begin
-      fill_req[t] = (state_q[t] == T_FILL) && !stale_q[t] && !mark_now[t] && bank_free[bank_of(sid_q[t])];
+      fill_req[t] = (state_q[t] == T_FILL) && !stale_q[t] && bank_free[bank_of(sid_q[t])];
     end
     fill_pick = rr_pick(fill_req, fill_ptr_q);
     fill_index = index_of(fill_pick);
@@ -638,8 +661,8 @@ module ssf_walk
       cmd_load[b] = cmd_mt_req_q[b] && !mt_valid_q[b];
       fill_load[b] = fill_go && (fill_bank == 2'(b));
       mt_load[b] = cmd_load[b] || fill_load[b];
-      mt_accept[b] = mt_valid_q[b] && mt_ready[b];
-      mt_drop[b] = mt_valid_q[b] && !mt_cmd_q[b] && mark_now[mt_owner_q[b]] && !mt_accept[b];
+      mt_accept[b] = mt_valid[b] && mt_ready[b];
+      mt_drop[b] = mt_valid_q[b] && mt_stale_q[b];
       cmd_bank_done[b] = mt_done[b] && out_valid_q[b] && out_cmd_q[b];
     end
 
@@ -663,6 +686,7 @@ module ssf_walk
     if (!rst_n) begin
       fill_ptr_q <= '0;
       mt_valid_q <= '0;
+      mt_stale_q <= '0;
       mt_inj_q <= '0;
       out_valid_q <= '0;
       inj_taken_q <= 1'b0;
@@ -673,10 +697,14 @@ module ssf_walk
       for (int b = 0; b < BANKS; b++) begin
         if (mt_load[b]) begin
           mt_valid_q[b] <= 1'b1;
+          mt_stale_q[b] <= !cmd_load[b] && mark_now[fill_index];
           mt_inj_q[b] <= !cmd_load[b] && inj_take;
         end else if (mt_accept[b] || mt_drop[b]) begin
           mt_valid_q[b] <= 1'b0;
+          mt_stale_q[b] <= 1'b0;
           mt_inj_q[b] <= 1'b0;
+        end else if (!mt_cmd_q[b] && mark_now[mt_owner_q[b]]) begin
+          mt_stale_q[b] <= 1'b1;
         end
         if (mt_accept[b]) begin
           out_valid_q[b] <= 1'b1;
@@ -742,7 +770,9 @@ module ssf_walk
     assign out_owner_q[b] = out_owner_r;
   end
 
-  assign mt_valid = mt_valid_q;
+  // A fill whose tracker is marked while it waits here is withdrawn at once
+  // and cleared at the next edge.
+  assign mt_valid = mt_valid_q & ~mt_stale_q;
 
   // Completion broadcast
   logic [TRACKERS-1:0]     bc_req;
@@ -977,7 +1007,7 @@ module ssf_walk
         end
       end
       C_IDLE: begin
-        if (cmd_accept) begin
+        if (cmd_taken_q) begin
           cmd_state_d = C_CMD;
         end else if (bist_req) begin
           cmd_state_d = C_BIST_DRAIN;
@@ -1003,7 +1033,7 @@ module ssf_walk
         end
       end
       C_SYNC_RESP: begin
-        if (cmd_sync_ready) begin
+        if (!sync_valid_q) begin
           cmd_state_d = C_IDLE;
         end
       end
@@ -1028,6 +1058,7 @@ module ssf_walk
     if (!rst_n) begin
       cmd_state_q <= C_INIT;
       cmd_ready_q <= 1'b0;
+      cmd_taken_q <= 1'b0;
       hold_lookups <= 1'b1;
       init_done <= 1'b0;
       cmd_busy <= 1'b0;
@@ -1038,13 +1069,18 @@ module ssf_walk
       drain_wait_q <= '0;
     end else begin
       cmd_state_q <= cmd_state_d;
-      cmd_ready_q <= (cmd_state_d == C_IDLE) && !bist_req;
+      cmd_taken_q <= cmd_accept;
+      cmd_ready_q <= (cmd_state_d == C_IDLE) && !bist_req && !cmd_accept && !cmd_taken_q;
       hold_lookups <= (cmd_state_d == C_INIT) || (cmd_state_d == C_SWEEP) || (cmd_state_d == C_BIST_DRAIN) || (cmd_state_d == C_BIST_GRANT) || (cmd_state_d == C_BIST_SWEEP);
       init_done <= init_done || (cmd_state_q == C_INIT && cmd_state_d == C_IDLE);
       cmd_busy <= (cmd_state_d == C_CMD) || (cmd_state_d == C_INV) || (cmd_state_d == C_SWEEP) || (cmd_state_d == C_SYNC) || (cmd_state_d == C_SYNC_RESP);
       bist_grant <= (cmd_state_d == C_BIST_GRANT);
       sync_mark <= sync_start;
-      sync_valid_q <= (cmd_state_d == C_SYNC_RESP);
+      if (cmd_state_q == C_SYNC && cmd_state_d == C_SYNC_RESP) begin
+        sync_valid_q <= 1'b1;
+      end else if (cmd_sync_ready) begin
+        sync_valid_q <= 1'b0;
+      end
       if (sync_start) begin
         sync_wait_q <= 2'd3;
       end else if (sync_wait_q != 2'd0) begin
