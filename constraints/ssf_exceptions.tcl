@@ -1,17 +1,17 @@
 # Clock-domain crossings and asynchronous inputs for the mode in ssf_mode
 
-# Shift runs every register on scan_clk, and the resets are held by the tester at half its period like any other input
+# In shift every register runs on scan_clk, so there is no crossing to bound
 if {$ssf_mode eq "shift"} {
   return
 }
 
-# Register port request, clk_cfg to clk_fab: the request is synchronized and the address and data stay stable until
-# acknowledged, so the crossing is bounded to one clk_fab period instead of being timed between unrelated clocks
+# Register port request, clk_cfg to clk_fab. The request is synchronized in clk_fab and the address and data stay
+# stable until the acknowledge, so the crossing is bounded to one clk_fab period instead of being timed.
 set_max_delay 938 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_fab]
-# Hold is meaningless between unrelated clocks; the synchronizer takes care of it
+# Unrelated clocks have no hold relation, and the synchronizer absorbs any early arrival
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_fab]
 
-# Register port acknowledge and read data, clk_fab to clk_cfg, synchronized and held in the same way
+# Register port acknowledge, read data and fab reset status, clk_fab to clk_cfg, synchronized and held the same way
 set_max_delay 938 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_cfg]
 # Hold is cut on this crossing for the same reason
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_cfg]
@@ -21,12 +21,15 @@ set_max_delay 938 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks c
 # Hold is cut on this crossing for the same reason
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_fab]
 
-# BIST status into MBIST_STATUS, clk_fab to tck, synchronized in tck and stable while BIST is done
+# BIST status into MBIST_STATUS, clk_fab to tck, synchronized in tck and read only after the synchronized done
 set_max_delay 938 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks tck]
 # Hold is cut on this crossing for the same reason
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks tck]
 
-# Resets assert asynchronously and are released through their domain's synchronizer, so the port is bounded, not clocked
-set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_fab_n rst_cfg_n trst_n}]
-# No hold check applies to an asynchronous assertion
-set_false_path -hold -from [get_ports {rst_fab_n rst_cfg_n trst_n}]
+# The resets assert asynchronously and are released through their domain's synchronizer, so each pin is bounded
+# rather than clocked. Capture and the flow's constraints hold them inactive instead.
+if {$ssf_mode in {func mbist}} {
+  set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_fab_n rst_cfg_n trst_n}]
+  # No hold check applies to an asynchronous assertion
+  set_false_path -hold -from [get_ports {rst_fab_n rst_cfg_n trst_n}]
+}

@@ -1,0 +1,61 @@
+# Flow targets through global placement, included from the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_WORK = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ssf/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ssf/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS from the design config, so it is passed here. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth floorplan place
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv) flow/config.mk
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# The flow SDC sources its pieces, which ORFS doesn't track, so a change to any of them refreshes its copy
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(wildcard constraints/*)
+	cp constraints/ssf_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scan_swap.tcl flow/floorplan.py \
+    flow/pin_order.cfg flow/tapcell.tcl flow/pdn.tcl
+	$(ORFS) do-2_1_floorplan
+	$(ORFS) run RUN_SCRIPT=flow/floorplan.py RUN_LOG_NAME_STEM=2_2_floorplan_macro
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=flow/floorplan.py RUN_LOG_NAME_STEM=3_tracks FLOORPLAN_STEP=tracks
+
+# Pre-route timing of a stage database in every sign-off mode, slow corner for setup
+TIMING_STAGE ?= 3_place
+TIMING_MODES ?= func mbist capture shift
+.PHONY: timing
+timing:
+	for mode in $(TIMING_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$$mode TIMING_MODE=$$mode \
+	    TIMING_DB=$(FLOW_RESULTS)/$(TIMING_STAGE).odb TIMING_OUT=$(FLOW_REPORTS)/timing_$(TIMING_STAGE)_$$mode.txt || exit 1; \
+	done
+
+# Layout picture of a stage database, for the run records
+IMAGE_STAGE ?= 3_place
+.PHONY: image
+image:
+	mkdir -p $(FLOW_REPORTS)
+	echo 'read_db $(FLOW_RESULTS)/$(IMAGE_STAGE).odb; write_def $(FLOW_REPORTS)/$(IMAGE_STAGE).def' | openroad -no_init -no_splash -exit
+	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_REPORTS)/$(IMAGE_STAGE).def -rd png=$(FLOW_REPORTS)/$(IMAGE_STAGE).png
+
+# Floorplan and scan targets on the placed database, and the proof that the check can fail
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+.PHONY: check-floorplan
+check-floorplan: $(PLACED_ODB)
+	openroad -python -exit flow/check_floorplan.py $(PLACED_ODB)
+	sh tests/check_floorplan_fails.sh $(PLACED_ODB)

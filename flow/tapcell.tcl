@@ -1,0 +1,8 @@
+# Well taps and end caps; a row shorter than 14 um beside a macro is dropped, since it can't hold its own taps
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
