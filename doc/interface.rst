@@ -199,7 +199,9 @@ An AXI4 read manager with 128-bit data. Only the signals below exist.
      - 1
      - ignored, every read is one beat
 
-A beat whose ``wlk_rid`` has no read outstanding is taken and dropped.
+A beat whose ``wlk_rid`` has no read outstanding, or whose read has already
+been answered, is taken and dropped. At most one read is issued every two
+cycles.
 
 Command port (clk_fab, west)
 ----------------------------
@@ -507,8 +509,11 @@ A BIST is run by this procedure:
 
 1. reset the TAP (``trst_n`` low with TMS at 1, or five TCK cycles with TMS at 1);
 2. load MBIST_CTRL, shift in 0 and update, then shift in 1 and update;
-3. wait at least 3,000 clk_fab cycles;
-4. load MBIST_STATUS and shift out 11 bits: pass is DONE 1 with every FAIL 0;
+3. wait 3,000 clk_fab cycles, which is enough when no command is in progress
+   (a command in progress is finished first, and a sync can wait for walk
+   reads);
+4. load MBIST_STATUS and shift out 11 bits, repeating while DONE is 0: pass is
+   DONE 1 with every FAIL 0;
 5. load MBIST_CTRL and shift in 0, so that the next 1 starts a new run.
 
 Outcomes where requests meet

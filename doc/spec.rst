@@ -283,7 +283,9 @@ Flow control and arbitration
 A port raises ready for the next edge only when all of these hold:
 
 - it has an output credit (eight a port, one for each in-flight buffer slot);
-- it can reserve one of the eight miss-queue entries;
+- it has a miss-queue entry in reserve, which every free credit gives,
+  because a request holds its in-flight buffer slot from acceptance until the
+  TU takes its result and there are as many slots as miss-queue entries;
 - its ingress register is empty after this edge or issues at the next one;
 - its miss queue has no head that is able to replay or is replaying;
 - no maintenance access has forced a slot (below) and lookups are not on hold;
@@ -292,8 +294,9 @@ A port raises ready for the next edge only when all of these hold:
 Ready is a registered output gated by the synchronized reset. The credit
 returns in the cycle after the TU takes the result, and the miss-queue
 reservation is released when the request passes edge 5 as a hit that leaves.
-A credit therefore covers edges 0 to 8, so eight credits sustain one request a
-clock on each port while the TU takes every result.
+The ready computation counts a take at the coming edge (``tu_*_ready`` with
+``tu_*_valid``). A credit therefore covers edges 0 to 8, so eight credits
+sustain one request a clock on each port while the TU takes every result.
 
 Bank arbitration happens between edges 0 and 1. Each bank takes one access an
 edge. When both ingress registers pick the same bank, one waits a cycle: the
@@ -311,7 +314,9 @@ granted, which takes at most three cycles.
 
 Replays do not compete with accepted requests. A replay is loaded into its own
 port's ingress register from the miss queue, at an edge where the port's ready
-was low, and then arbitrates exactly like a new request (DR-18, DR-19). While the head of
+was low and neither a forced maintenance slot nor the hold is pending, and then
+arbitrates exactly like a new request (DR-18, DR-19). A replay compares its
+address with the region registers again. While the head of
 a port's miss queue is able to replay or is replaying, that port's ready stays
 low, so parked requests drain before new ones are accepted.
 
@@ -354,6 +359,10 @@ outcome, every entry of that StreamID that is waiting or walking becomes done
 or faulted, and the tracker is freed. A request that asks for a tracker in the
 cycle that the tracker of its StreamID completes is not accepted, and takes the
 broadcast instead.
+
+While ``CTRL.EN`` is 0, a miss that is not held behind a parked request leaves
+with the fault DISABLED and does not walk; a request held behind one parks as
+done and checks ``CTRL.EN`` again at its replay.
 
 Only the head of a miss queue replays. A done head replays through the
 pipeline and is removed when the replay hits and leaves. If the replay misses
@@ -408,7 +417,8 @@ old row.
 
 - Invalidate by StreamID clears every way of the StreamID's set whose valid bit
   is set and whose stored tag matches, and writes the walk cache row
-  ``sid[15:8]`` invalid.
+  ``sid[15:8]`` to zero without comparing its tag. A cleared way and a swept
+  row are all zeros.
 - Invalidate all puts lookups on hold, sweeps all 256 rows of every tag macro
   and of the walk cache with invalid rows and then releases the hold. Lookups
   wait about 260 cycles.
@@ -423,7 +433,9 @@ old row.
   sync completes when no mark and no such walk is left, and then presents
   ``cmd_sync_valid`` until ``cmd_sync_ready``. It waits for nothing else, so
   when every walk read is answered within L cycles and the TU takes every
-  result, a sync completes within 2L + 64 cycles of its start.
+  result, a sync completes within 2L + 450 cycles of its start. The 450 cycles
+cover eight fills queued on one bank, each waiting at most 19 cycles for each
+of its two slots plus its pipeline, and the drain of the output queues.
 
 Stale walks
 -----------
@@ -438,8 +450,10 @@ allocated after the start can read a walk cache row that is not swept yet, and
 one marked only at the end can write an old descriptor into a row that is
 already swept.
 
-A stale walk writes neither the walk cache nor the entry, and ends with the
-outcome done, so its parked requests replay and walk again. A fill that a bank
+A stale walk writes neither the walk cache nor the entry, issues no further
+read (it still waits for a read already issued), and ends with the outcome done
+once no invalidate window is open, so its parked requests replay after the
+window and walk again. A fault of a stale walk is reported as done. A fill that a bank
 has already accepted when its tracker becomes stale is written, and the
 invalidate's own operation on that bank comes after it and clears it.
 
@@ -451,7 +465,10 @@ request/acknowledge handshake on clk_cfg. Its front end holds the request's
 fields in clk_cfg flops, raises an internal request that is synchronized into
 clk_fab, and returns the read data when the synchronized acknowledge arrives.
 The fields are stable while the internal request is high, so only the request
-and acknowledge bits cross, each through two flops.
+and acknowledge bits cross, each through two flops. A read returns two clk_fab
+cycles after the request is seen. A request that is already high when the fab
+side leaves reset is acknowledged with ``reg_err`` and not performed, so even a
+fab reset too short for clk_cfg to see neither hangs nor repeats an access.
 
 A register write takes effect at one clk_fab edge. A region register write is
 seen by every request whose region compare (edge 0 to 1) comes after that
@@ -596,7 +613,11 @@ returns are still taken. Commands wait until the BIST has finished.
 BIST is started and read through the TAP (see the interface specification).
 A start is a 0 to 1 change of ``MBIST_CTRL.START`` seen in clk_fab; after
 ``rst_fab_n`` a start needs a fresh 0 to 1 change, so a start bit left at 1
-does not rerun BIST.
+does not rerun BIST. A start during a run is ignored. DONE clears at the start
+and FAIL when the macros are granted; both hold until the next start or
+``rst_fab_n``, and FAIL is written two cycles before DONE rises, so a status
+read never sees DONE with the FAIL bits of another run. Test-Logic-Reset also
+clears START.
 
 Test
 ====

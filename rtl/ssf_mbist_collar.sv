@@ -19,7 +19,8 @@ module ssf_mbist_collar
   output logic             fail
 );
 
-  // Bus register beside the macro
+  // Bus register beside the macro. The keep attribute stops flat synthesis
+  // from merging the nine collars' registers into one far-away copy.
   logic       bist_en;
   logic       bist_ce;
   logic       bist_we;
@@ -28,7 +29,7 @@ module ssf_mbist_collar
   logic       bist_check;
   logic       bist_clear;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
     end else begin
@@ -36,7 +37,7 @@ module ssf_mbist_collar
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     bist_ce <= bist.ce;
     bist_we <= bist.we;
     bist_addr <= bist.addr;
@@ -55,7 +56,7 @@ module ssf_mbist_collar
   logic read_checked;
   logic read_expect;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     read_checked <= bist_check;
     read_expect <= bist_data;
   end
