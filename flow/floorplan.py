@@ -10,8 +10,7 @@ data), the middle (ingress, region check, results), banks 2 and 3 (data, channel
 register port, TAP and BIST. The middle is sized from its cell area at the target density and the ends take
 the rest, so that banks 0 and 3 stay well within the crossbar's wire budget of the middle.
 
-Run by the flow as `openroad -python flow/floorplan.py` with FLOORPLAN_STEP=macros (the default) on
-2_1_floorplan.odb, or FLOORPLAN_STEP=tracks on a placed database for the M6 account over the data macros.
+FLOORPLAN_STEP=tracks gives the M6 account over the data macros on a placed database instead.
 """
 
 import math
@@ -186,8 +185,7 @@ def column_widths(block, macros, areas):
     east += left / 2
     density = {"west": areas["west"] / (west * height + under_walk), "east": areas["east"] / (east * height),
                "bank": areas["bank"] / 4 / (bank_room + gap * height / 2), "middle": areas["middle"] / (middle * height)}
-    return {"west": west, "gap": gap, "middle": middle, "east": east, "density": density,
-            "bank_width": bank_width, "size": size}
+    return {"west": west, "gap": gap, "middle": middle, "east": east, "density": density, "size": size}
 
 
 def snap(value, pitch, origin=0.0):

@@ -1,3 +1,7 @@
 run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),cells,utilization (%),notes
-r16a,2026-12-24,e3860f0 with uncommitted RTL,3_place,-234.1,-44225,-10.5,not routed,not routed,7154 cells + 7820 macros,46436,41.8,"REGIONS 16; middle column 210 um (logic share by register names only); no setup repair after placement; all four modes read, func shown, shift +4408"
-r16b,2026-12-24,e3860f0 with uncommitted RTL,3_place,-105.9,-5180,-10.4,not routed,not routed,7254 cells + 7820 macros,47241,42.0,"REGIONS 16; columns at even density, middle 173 um; setup repair after placement; func = mbist = capture, shift +4368; all failures in u_walk; SLVT 9.3%"
+r16a,2026-12-24,e3860f0 with uncommitted RTL,3_place,-234.1,-44225,-10.5,not routed,not routed,7154 cells + 7820 macros,46436,41.8,"REGIONS 16; middle column 210 um, unit areas from register names only; no setup repair after placement; WNS and TNS are func = mbist = capture at SS, shift +4408; hold is FF with ideal clocks before any hold repair"
+r16b,2026-12-24,e3860f0 with uncommitted RTL,3_place,-105.9,-5180,-10.4,not routed,not routed,7254 cells + 7820 macros,47241,42.0,"REGIONS 16; unit areas by connectivity, columns at even density (middle 173 um); setup repair after placement; all 148 failing endpoints in u_walk; shift +4368; SLVT 9.3%"
+r16c,2026-12-24,e3860f0 with uncommitted RTL,3_place,-62.1,-287,-10.7,not routed,not routed,7177 cells + 7820 macros,46834,41.8,"REGIONS 16; same netlist and flow SDC as r16b; middle narrowed to 50% cell density (92.5 um), per-bank walk trackers counted with the banks; 17 failing endpoints, port wires into u_walk; shift +4409; SLVT 7.7%"
+r20a,2026-12-24,0153266 with uncommitted walk RTL,3_place,-2.4,-18,-10.2,not routed,not routed,7544 cells + 7820 macros,48949,42.8,"REGIONS 20; flow SDC holds resets inactive and counts test_mode from clk_cfg, so the flow's repair no longer stalls on reg_ack; 8 endpoints in u_aw_result; shift +4455; SLVT 6.8%"
+r20b,2026-12-24,97815ad,3_place,0.4,0,-9.9,not routed,not routed,7529 cells + 7820 macros,48763,42.8,"REGIONS 20; RTL with the shorter walk level-1 address path; setup met in func, mbist and capture at SS, shift +4446; 12 chains of 770-771 flops, 4 lockup latches; SLVT 7.1%"
+r20c,2026-12-24,2f799a5,3_place,-2.3,-7,-11.5,0 (global route probe before the tree),not routed,7621 cells + 7820 macros,49199,43.1,"REGIONS 20; RTL with one bus register in each of the nine collars; func = mbist = capture at SS, shift +4450; 8 endpoints within 2.3 ps (u_regfile, u_walk, u_aw_missq); 12 chains of 781-782 flops, 6 lockup latches; SLVT 7.0%; early sign-off in runs/r20_placement.rst"
