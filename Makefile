@@ -10,6 +10,7 @@ CONFIG := signoff/ssf.toml
 all: place
 
 -include flow/flow.mk
+-include tests/dft.mk
 
 # Sign-off groups that need only the sources
 bench:

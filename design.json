@@ -59,14 +59,28 @@
     "top": "ssf_tb",
     "files": [
       "tb/ssf_bench_pkg.sv",
+      "tb/ssf_tb_pkg.sv",
       "tb/ssf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=hits"
+      "+test=hits",
+      "+test=mixed +seed=2",
+      "+test=workload",
+      "+test=walk_errors +seed=3",
+      "+test=order +seed=4",
+      "+test=sibling +seed=5",
+      "+test=bist +seed=6",
+      "+test=bist_fault +seed=7",
+      "+test=resets +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=reset_edges +seed=10",
+      "+test=ecc +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
