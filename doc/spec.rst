@@ -591,6 +591,62 @@ Modes
      - scan_clk on all three clock pins
      - ``test_mode`` 1, ``scan_en`` 1
 
+Floorplan
+=========
+
+The block is a 5:1 rectangle whose long edges face the I/O bridge (north) and
+the TU (south). The data macro is 16.72 x 84 um and cannot be turned 90
+degrees, so it sets the core height: 312 rows of 0.27 um, 84.24 um. With a
+margin of four rows on every side the die is 432.00 x 86.40 um and the core
+429.84 x 84.24 um (36,210 um2). The nine macros take 7,820 um2 of it.
+
+::
+
+   north: ar_* pins          clk_fab          aw_* pins
+  +------+-------+-------+--------------+-------+-------+------+
+  | walk | bank0 | bank1 | ingress      | bank2 | bank3 | reg  |
+  | cmd  |       |       | region check |       |       | TAP  |
+  | wc   |       |       | results      |       |       | BIST |
+  +------+-------+-------+--------------+-------+-------+------+
+   west: wlk_*, cmd_*   south: tu_ar_*  scan_*  tu_aw_*   east: reg_*, TAP
+
+Each bank is its tag macro and its data macro facing each other across a
+logic channel of about 16 um, which holds the bank request register, compare,
+way select, SECDED, the RMW buffers and the two collars. Tag macros sit flush
+with the north core edge, and data macros span the full core height, so
+signals cross a data macro only on M5 to M7 (M6 is the only horizontal layer
+there). Every strip narrower than 14 um beside a macro is a placement blockage,
+because such rows get no tap cells.
+
+The plan moved the banks outward until cell density was even. At the first
+placement that put bank 0's channel 152 um from the middle, and the walk
+unit's paths to the far banks failed by up to 106 ps. The middle column is
+therefore sized to 50% cell density and the two ends take the rest of the
+width, which keeps banks 0 and 3 about 117 um from the middle (about 105 ps of
+repeated crossbar wire at SS). The ends are sparse as a result. The column
+widths and the run that chose them are in the run records.
+
+Utilization is about 43% at placement against the 53% starting target of the
+requirements. The target cannot be met in a 5:1 outline that the 84 um macro
+fits at about 50,000 instances (DR-9), so it stays open.
+
+Pins are placed by interface and edge from the committed pin order file:
+``ar_*`` and ``aw_*`` on the north edge with ``clk_fab`` and ``rst_fab_n`` in
+the middle, ``tu_ar_*``, ``scan_*`` and ``tu_aw_*`` on the south edge,
+``wlk_*`` and ``cmd_*`` on the west edge and the register port, TAP, test
+control, ``clk_cfg``, ``rst_cfg_n``, ``tck`` and ``trst_n`` on the east edge.
+
+Signal routing uses M1 to M7. The power grid runs M1/M2 rails, M5/M6 straps
+and an M7-M8-M9 mesh up to bumps on a 50 um array over the block, VDD and VSS
+alternating. M8 and M9 carry power only.
+
+Sizes
+-----
+
+``REGIONS`` is 20. The first synthesis gave 46,080 cells at 16 regions and
+48,024 at 20, about 486 cells a region, so 20 is the value in the allowed range
+of 8 to 20 nearest the planned 50,000 instances.
+
 Memory BIST
 ===========
 
