@@ -1,6 +1,5 @@
 // Simulation model of the fakeram_256x128 macro: write without a mask, read before write
 module fakeram_256x128
-  import ssf_bench_pkg::*;
 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -9,6 +8,8 @@ module fakeram_256x128
   input  logic         clk,
   input  logic         ce_in
 );
+
+  import ssf_bench_pkg::*;
 
   logic [127:0] memory [256];
   string fault_seen;

@@ -1,6 +1,5 @@
 // Simulation model of the fakeram_256x64 macro: write without a mask, read before write
 module fakeram_256x64
-  import ssf_bench_pkg::*;
 (
   output logic [63:0]  rd_out,
   input  logic [7:0]   addr_in,
@@ -9,6 +8,8 @@ module fakeram_256x64
   input  logic         clk,
   input  logic         ce_in
 );
+
+  import ssf_bench_pkg::*;
 
   logic [63:0] memory [256];
   string fault_seen;
