@@ -7,6 +7,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 PROJECT = os.environ.get("PROJECT_ROOT", os.getcwd())
@@ -144,6 +145,23 @@ high = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not
         for pin in bterm.getBPins() for shape in pin.getBoxes() if shape.getTechLayer().getRoutingLevel() > signal_top]
 check(not high, f"no signal pin above M7 ({len(high)} found)")
 
+# Routed database: no signal wire or via above M7
+routed = [net for net in block.getNets() if net.getWire() is not None and not net.getSigType() in ("POWER", "GROUND")]
+if routed:
+    above = []
+    for net in routed:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            kind = decoder.next()
+            if kind == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > signal_top:
+                above.append(net.getName())
+                break
+    check(not above, f"no signal wire above M7 on {len(routed)} routed nets ({len(above)} found) {' '.join(above[:3])}")
+
 # Scan chains: walk each from scan_in to scan_out through flops, lockup latches and buffers
 def next_loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
@@ -189,6 +207,29 @@ if lengths and max(lengths) > 0:
     check(spread <= 2.0, f"chain lengths {min(lengths)} to {max(lengths)} within 2% ({spread:.2f}%)")
 scan_flops = sum(1 for inst in cells if inst.getMaster().getName().startswith("SDFH"))
 check(sum(lengths) == scan_flops, f"every scan flop on a chain ({sum(lengths)} of {scan_flops})")
+
+# Supplies: every supply pin of every instance on VDD or VSS
+unconnected = []
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        kind = iterm.getSigType()
+        if kind not in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        wanted = "VDD" if kind == "POWER" else "VSS"
+        if net is None or net.getName() != wanted:
+            unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+check(not unconnected, f"every supply pin on its rail ({len(unconnected)} not) {' '.join(unconnected[:3])}")
+
+# Macros overlap nothing else that is fixed
+overlaps = []
+for first in range(len(macros)):
+    for second in range(first + 1, len(macros)):
+        a = macros[first].getBBox()
+        b = macros[second].getBBox()
+        if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+            overlaps.append(f"{macros[first].getName()} {macros[second].getName()}")
+check(not overlaps, f"no two macros overlap ({len(overlaps)} pairs)")
 
 print(f"{len(misses)} misses" if misses else "floorplan and scan targets met")
 sys.exit(1 if misses else 0)
