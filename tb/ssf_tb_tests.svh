@@ -623,6 +623,25 @@
     if (planted) begin
       // A second run with the fault gone clears the sticky flags
       run_bist('0, "");
+
+      // Each macro in turn
+      for (int m = 0; m < 9; m++) begin
+        if (m == 8) begin
+          macro = "u_walk.u_cache_sram";
+        end else if (m < 4) begin
+          macro = $sformatf("g_bank[%0d].u_bank.u_data_sram", m);
+        end else begin
+          macro = $sformatf("g_bank[%0d].u_bank.u_tag_sram", m - 4);
+        end
+        expected = '0;
+        expected[fail_bit_of(macro)] = 1'b1;
+        if (fail_bit_of(macro) != m) begin
+          fail($sformatf("FAIL bit of %s is %0d, expected %0d", macro, fail_bit_of(macro), m));
+        end
+        run_bist(expected, macro);
+        wait_cycles(200);
+      end
+      run_bist('0, "");
     end
     auto_left[0] = 0;
     auto_left[1] = 0;
@@ -695,6 +714,9 @@
       episodes_cut[kind]++;
     end else if (err) begin
       episodes_err[kind]++;
+    end
+    if (kind == 0 && delay == 0 && done && !err) begin
+      fail("register access that met a fab reset at its request answered without reg_err");
     end
     if (kind == 0 && !done) begin
       fail($sformatf("register access lost across a fab reset (delay %0d)", delay));
@@ -1080,6 +1102,172 @@
     end
   endtask
 
+  // A good StreamID in the set of base with another tag
+  function automatic logic [19:0] same_set_sid(logic [19:0] base);
+    logic [19:0] sid;
+    sid = base;
+    for (int tries = 0; tries < 1000; tries++) begin
+      sid[19:10] = 10'($urandom);
+      if (!sid_used.exists(int'(sid))) begin
+        break;
+      end
+    end
+    sid_used[int'(sid)] = 1'b1;
+    set_use[int'(sid[9:0])]++;
+    return sid;
+  endfunction
+
+  // Victim order after reset: fills A, B, C in one set of each bank
+  task automatic check_victim_order();
+    logic [19:0] first[4];
+    logic [19:0] second[4];
+    logic [19:0] third[4];
+    int          before_first[4];
+    int          before_second[4];
+    int          before_third[4];
+    for (int b = 0; b < 4; b++) begin
+      first[b] = fresh_sid(3, b);
+      second[b] = same_set_sid(first[b]);
+      third[b] = same_set_sid(first[b]);
+      build_sid(first[b], random_outcome(K_GOOD));
+      build_sid(second[b], random_outcome(K_GOOD));
+      build_sid(third[b], random_outcome(K_GOOD));
+    end
+    for (int b = 0; b < 4; b++) send(0, first[b], 6'(b));
+    drain(5000, "victim order, first fills");
+    for (int b = 0; b < 4; b++) send(0, second[b], 6'(b));
+    drain(5000, "victim order, second fills");
+    for (int b = 0; b < 4; b++) send(0, third[b], 6'(b));
+    drain(5000, "victim order, third fills");
+    for (int b = 0; b < 4; b++) begin
+      before_first[b] = ste_reads_of(first[b]);
+      before_second[b] = ste_reads_of(second[b]);
+      before_third[b] = ste_reads_of(third[b]);
+    end
+
+    // LFSR reads 4 at the third fill, so way 0 (the first) went
+    for (int b = 0; b < 4; b++) send(1, second[b], 6'(b));
+    drain(5000, "victim order, second again");
+    for (int b = 0; b < 4; b++) send(1, first[b], 6'(b));
+    drain(5000, "victim order, first again");
+
+    // LFSR reads 8 at the refill of the first, so way 0 (the third) went
+    for (int b = 0; b < 4; b++) send(0, third[b], 6'(b));
+    drain(5000, "victim order, third again");
+    for (int b = 0; b < 4; b++) begin
+      if (ste_reads_of(second[b]) != before_second[b] || ste_reads_of(first[b]) != before_first[b] + 1
+          || ste_reads_of(third[b]) != before_third[b] + 1) begin
+        fail($sformatf("bank %0d victim order: re-walks %0d %0d %0d of sids %05h %05h %05h, expected 1 0 1", b,
+                       ste_reads_of(first[b]) - before_first[b], ste_reads_of(second[b]) - before_second[b],
+                       ste_reads_of(third[b]) - before_third[b], first[b], second[b], third[b]));
+      end
+    end
+  endtask
+
+  // A sibling walk takes the level-1 descriptor from the walk cache
+  task automatic check_walk_cache_hits();
+    logic [19:0] sid;
+    logic [19:0] sibling;
+    longint      key;
+    int          earlier_reads;
+    for (int i = 0; i < 4; i++) begin
+      sid = fresh_sid_new_index(2, i);
+      build_sid(sid, random_outcome(K_GOOD));
+      sibling = sid;
+      for (int tries = 0; tries < 1000; tries++) begin
+        sibling[7:0] = 8'($urandom);
+        if (!sid_used.exists(int'(sibling)) && !set_use.exists(int'(sibling[9:0]))) begin
+          break;
+        end
+      end
+      sid_used[int'(sibling)] = 1'b1;
+      build_sid(sibling, random_outcome(K_GOOD));
+      key = l1_key(table_base, sid);
+      send(i % 2, sid, 6'd3);
+      drain(5000, "walk cache, first walk");
+      earlier_reads = l1_reads.exists(key) ? l1_reads[key] : 0;
+      if (earlier_reads == 0) begin
+        fail($sformatf("no level-1 read for sid %05h", sid));
+      end
+      send(i % 2, sibling, 6'd3);
+      drain(5000, "walk cache, sibling walk");
+      if (l1_reads[key] != earlier_reads) begin
+        fail($sformatf("sibling %05h of %05h read its level-1 descriptor again", sibling, sid));
+      end
+      if (ste_reads_of(sibling) != 1) begin
+        fail($sformatf("sibling %05h walked %0d times, expected 1", sibling, ste_reads_of(sibling)));
+      end
+    end
+  endtask
+
+  // Every region register holds all ones and all zeros
+  task automatic check_region_registers();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] patterns[4] = '{32'hffff_ffff, 32'h0, 32'h5555_5555, 32'haaaa_aaaa};
+    foreach (patterns[k]) begin
+      for (int r = 0; r < regions; r++) begin
+        for (int w = 0; w < 4; w++) begin
+          address = R_REGION + 12'(16 * r + 4 * w);
+          reg_write(address, patterns[k]);
+          reg_read(address, data);
+          if (data != reg_expected(cfg_now(), address)) begin
+            fail($sformatf("region register %03h reads %08h after writing %08h, expected %08h", address, data, patterns[k],
+                           reg_expected(cfg_now(), address)));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Region edges at page 0 and the top page, with every region open
+  task automatic region_edge_requests(logic [39:0] base, logic [39:0] limit, logic [39:0] page, int expected_fault);
+    logic [19:0] sid;
+    outcome_t    o;
+    request_t    q;
+    int          earlier_count;
+    for (int r = 0; r < regions; r++) begin
+      reg_write(R_REGION + 12'(16 * r), {base[19:0], 11'h0, 1'b1});
+      reg_write(R_REGION + 12'(16 * r) + 12'h4, {12'h0, base[39:20]});
+      reg_write(R_REGION + 12'(16 * r) + 12'h8, {limit[19:0], 12'h0});
+      reg_write(R_REGION + 12'(16 * r) + 12'hc, {12'h0, limit[39:20]});
+    end
+    sid = fresh_sid(2, -1);
+    o = random_outcome(K_GOOD);
+    o.region_mask = '1;
+    build_sid(sid, o);
+    earlier_count = fault_count[expected_fault];
+    for (int i = 0; i < 4; i++) begin
+      q = make_request(i % 2, sid, 6'(i));
+      q.addr[51:12] = page;
+      q.ssidv = 1'b0;
+      src_q[i % 2].push_back(q);
+    end
+    drain(5000, "region edges");
+    if (fault_count[expected_fault] - earlier_count != 4) begin
+      fail($sformatf("page %010h in regions %010h to %010h: %0d of 4 results with fault %0d", page, base, limit,
+                     fault_count[expected_fault] - earlier_count, expected_fault));
+    end
+  endtask
+
+  task automatic check_region_edges();
+    region_edge_requests(40'h1, '1, 40'h0, int'(F_REGION));
+    region_edge_requests(40'h1, '1, 40'h1, 0);
+    region_edge_requests(40'h0, 40'hff_ffff_fffe, '1, int'(F_REGION));
+    region_edge_requests(40'h0, 40'hff_ffff_fffe, 40'hff_ffff_fffe, 0);
+    for (int r = 0; r < regions; r++) begin
+      reg_write(R_REGION + 12'(16 * r), 32'h0);
+    end
+  endtask
+
+  task automatic check_ecc_quiet(string where);
+    logic [31:0] data;
+    reg_read(R_ECC_STATUS, data);
+    if (data != 32'h0) begin
+      fail($sformatf("ECC_STATUS reads %08h %s with no error injected", data, where));
+    end
+  endtask
+
   task automatic test_ecc();
     logic [31:0] data;
     logic [31:0] value;
@@ -1092,7 +1280,10 @@
     tu_always_ready();
     build_pool(pool_good, 32, K_GOOD, 2, -1);
     build_pool(pool_fault, 16, K_ENTRY_FAULTS, 2, -1);
+    check_victim_order();
+    check_walk_cache_hits();
     warm(pool_good);
+    check_ecc_quiet("after the warm-up");
 
     // Single and double errors in entry and tag
     for (int i = 0; i < 2; i++) begin
@@ -1100,6 +1291,22 @@
       ecc_case(pool_good[4 * i + 1], 4'h2, 2, 3'b010);
       ecc_case(pool_good[4 * i + 2], 4'h4, 2, 3'b100);
       ecc_case(pool_good[4 * i + 3], 4'h8, 2, 3'b100);
+    end
+
+    // The same in every bank
+    for (int b = 0; b < 4; b++) begin
+      pool_cold.delete();
+      build_pool(pool_cold, 6, K_GOOD, 2, b);
+      warm(pool_cold);
+      reg_write(R_ECC_STATUS, 32'h7);
+      warm(pool_cold);
+      check_ecc_quiet($sformatf("after hits in bank %0d", b));
+      ecc_case(pool_cold[0], 4'h1, 1, 3'b001);
+      ecc_case(pool_cold[1], 4'h2, 2, 3'b010);
+      ecc_case(pool_cold[2], 4'h4, 2, 3'b100);
+      ecc_case(pool_cold[3], 4'h8, 2, 3'b100);
+      ecc_case(pool_cold[4], 4'h2, 2, 3'b010);
+      ecc_case(pool_cold[5], 4'h1, 1, 3'b001);
     end
 
     // Read-back of every register
@@ -1144,6 +1351,8 @@
         fail($sformatf("unmapped address %03h reads %08h", unmapped[i], data));
       end
     end
+    check_region_registers();
+    check_region_edges();
     reg_write(R_CTRL, 32'hffff_fffe);
     reg_read(R_CTRL, data);
     if (data != 32'h0) begin
