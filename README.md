@@ -31,8 +31,11 @@ rest on the fakeram models (typical view only) are estimates.
 | scan chains | 12, within 2% | 12 of 781-782 flops (0.13%) | r20c, `make scan-shift` |
 | utilization at first placement | 53% | 43.1% (open, DR-9) | r20c |
 | SLVT share | <= 28% of cells | 7.0% | r20c |
-| sign-off | SIGNOFF PASS | not run yet on a routed design | |
-| static IR drop | <= 2.4% at the workload | not run yet | |
+| clock tree and global route | no overflow | overflow 0, 18% of routing resources, setup -31.8 ps, hold -79.8 ps after repair (flow figures) | r21 |
+| clock skew, clk_fab | (port skew 30 ps) | 283 ps, too high | r21 |
+| mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open), control passes | `make mutants` |
+| sign-off | SIGNOFF PASS | not run: no routed database yet | |
+| static IR drop | <= 2.4% at the workload | not run | |
 
 ## Status
 
@@ -43,12 +46,13 @@ testbench that passes, synthesis, floorplan and placement at 0.938 ns in every
 mode, scan insertion and stitching, the shift simulation and the four-state
 reset check on the placed netlist.
 
-Open: the mutant check catches 15 of 30 mutants against the required 26
-(listed in `signoff/pending`); clock tree, routing, GDS and the whole sign-off
-run; utilization stays below the 53% target for the reason in DR-9. The design
-is not signed off.
+Open: the mutant check catches 23 of 30 mutants against the required 26
+(listed in `signoff/pending`); the clock tree has too much skew on clk_fab
+(run r21), detailed routing, the GDS and the whole sign-off run have not been
+completed; utilization stays below the 53% target for the reason in DR-9. RTL
+freeze is not declared. The design is not signed off.
 
-These figures are from commit `COMMIT` of this repository.
+The bench and mutant figures are from commit `ba7225d`; the RTL has not changed since `2f799a5`, which runs r20c and r21 were built from.
 
 ## Using it
 
