@@ -57,11 +57,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Test control, free only in the flow's own constraints, where these static pins get a whole cycle to reach
 # every scan flop and clock gate. test_mode is counted from clk_cfg: it also gates reg_ack through the cfg reset
 # bypass, and from clk_fab that path would be a crossing bounded to less than the output's own budget.
+# They count from the ideal clock edge, without a reference pin: once the tree is built, a reference pin would add
+# the tree's latency to paths whose crossing bound ignores clock latency, and repair would chase that.
 if {$ssf_mode eq "flow"} {
-  set_input_delay {*}$outside -max 0 [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk_cfg] -max 0 [get_ports test_mode]
-  set_input_delay {*}[at_mean_arrival clk_cfg] -min 0 [get_ports test_mode]
+  set_input_delay -clock clk_fab -max 0 [get_ports scan_en]
+  set_input_delay -clock clk_fab -min 0 [get_ports scan_en]
+  set_input_delay -clock clk_cfg -max 0 [get_ports test_mode]
+  set_input_delay -clock clk_cfg -min 0 [get_ports test_mode]
 }
 
 # East: register port on clk_cfg

@@ -42,10 +42,25 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
+# Clock tree: LVT buffers, the largest for the trunks along the 430 um die
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SSF_FLOW_SDC = $(PROJECT_ROOT)/constraints/ssf_flow.sdc
+
 # Routing: signals on M1 to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Repair and reports
-export HOLD_SLACK_MARGIN = 10
+# Final report: M8 and M9 need a resistance for the drop analysis, and each corner reads its own SPEF
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_post.tcl
+
+# Repair and reports, margins in ps
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1

@@ -1,14 +1,35 @@
 # Macros onto the register tree, then the SDC again and timing repair at both corners
 
-# Macro clocks
+# Macro clocks: each macro gets its own buffer beside its clock pin, driven from the net above the leaf buffer
+# of its neighbour register, so that it is clocked at the registers' level. Three macros on one leaf net
+# were 100 ps later than the registers around them.
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach entry $::ssf_macro_clocks {
   lassign $entry macro_name old_net neighbour_name
   set macro [$block findInst $macro_name]
   set leaf [[[$block findInst $neighbour_name] findITerm CLK] getNet]
-  [$macro findITerm clk] connect $leaf
-  puts "SSF macro clock: $macro_name on [$leaf getName]"
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set index [lsearch -exact [lmap item $::ssf_macro_clocks {lindex $item 0}] $macro_name]
+  set buffer [odb::dbInst_create $block $buffer_master ssf_macro_clkbuf_$index]
+  lassign [[$macro findITerm clk] getAvgXY] found x y
+  set outline [$macro getBBox]
+  if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
+    set x [expr {[$outline xMin] - 3000}]
+  } else {
+    set x [expr {[$outline xMax] + 1000}]
+  }
+  $buffer setLocation $x [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ssf_macro_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$macro findITerm clk] connect $net
+  puts "SSF macro clock: $macro_name on [$net getName] from [$parent getName]"
 }
+global_connect
 
 # Constraints with the tree built, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
@@ -16,6 +37,11 @@ source $::env(SSF_FLOW_SDC)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+if {[info exists ::env(SSF_CTS_REPAIR)] && !$::env(SSF_CTS_REPAIR)} {
+  return
+}
 
 # Repair at the slow and fast corners, then legalize
 repair_timing_helper

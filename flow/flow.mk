@@ -35,6 +35,24 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tc
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=flow/floorplan.py RUN_LOG_NAME_STEM=3_tracks FLOORPLAN_STEP=tracks
 
+# Clock tree, routing and the layout, each stage from its own saved database
+.PHONY: cts route finish
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl flow/final_post.tcl
+	$(ORFS) do-finish do-gds
+
 # Pre-route timing of a stage database in every sign-off mode, slow corner for setup
 TIMING_STAGE ?= 3_place
 TIMING_MODES ?= func mbist capture shift
@@ -59,3 +77,5 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 check-floorplan: $(PLACED_ODB)
 	openroad -python -exit flow/check_floorplan.py $(PLACED_ODB)
 	sh tests/check_floorplan_fails.sh $(PLACED_ODB)
+
+-include flow/signoff.mk
