@@ -1,0 +1,88 @@
+Clock trees and routing (r21)
+=============================
+
+Runs r21a and r21b in ``runs.csv`` take r20c's placed database (``base`` folder, copied to the ``r21`` variant
+folder) through the clock tree and routing. The tree is built with clock wires estimated on M5
+(``set_wire_rc -clock -layer M5``) from LVT buffers (BUFx4, BUFx8 and BUFx12; the tree builder took BUFx12 for
+the trunks and BUFx8 at the leaves). The nine macros are taken off clk_fab before the tree is built. After it,
+each macro gets its own BUFx8 beside its clock pin, driven from the net above the leaf buffer of the nearest
+ungated register, so it is clocked at the registers' level. The SDC is then read again with the tree built, and
+setup and hold are repaired at SS and FF with margins of 5 ps and 15 ps (``flow/cts_post.tcl``).
+
+Flow constraints after the tree
+-------------------------------
+
+The first repair after the tree spent its effort on ``cmd_sync_valid`` at -185 ps and did not move. That path
+starts at ``test_mode``, which the flow SDC leaves free and counts from clk_cfg. With the tree built,
+``at_mean_arrival`` gives the input delay a reference pin, so the path carried clk_cfg's 259 ps of tree latency
+into a crossing bound that ignores clock latency::
+
+      0.00  258.78 ^ input external delay
+      3.53  262.31 ^ test_mode (in)
+    ...
+    -470.00  468.00   output external delay
+            -228.82   slack (VIOLATED)
+
+In the flow SDC alone, ``test_mode`` and ``scan_en`` now count from the ideal clock edge. The sign-off modes
+hold both by case analysis, so they are not affected.
+
+Gated branches
+--------------
+
+The design has 162 clock gates on clk_fab. The tree builder's default balances them as sinks with the insertion
+delay of their own subtrees, so it put them on a tree of their own clocked about 200 ps ahead of the registers.
+Their enable paths then lost that time (r21a)::
+
+    u_walk.g_mt[2].u_mt_gate.u_icg/ENA     -328.5 ps   launch 450.7 ps (gated register), gate clock 196 ps
+    u_ar_ingress.g_slot[7].u_gate.u_icg/ENA -229.6 ps  input counted from the mean arrival (427 ps), gate at 216 ps
+
+Repair took the worst slack to -63 ps in 1,000 passes and then stopped improving on ``ar_valid`` into the slot
+gates, whose logic is five gates long and cannot give back 200 ps. r21a was stopped there.
+
+r21b builds the tree with ``-no_insertion_delay`` (``CTS_ARGS``), so the gates sit at the registers' level and
+the gated registers come later by the gate and its subtree instead. Before repair this gave 217 failing setup
+endpoints against 496, and 5,057 hold misses, mostly scan-in pins of gated registers whose chain neighbour is
+ungated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - setup WNS before repair (ps)
+     - setup TNS before repair (ps)
+     - failing setup endpoints
+     - clk_fab latency spread, SS (ps)
+   * - r21a, gates with insertion delay
+     - -328.5
+     - -17,670
+     - 496 (23 gate enables)
+     - 224 (315 to 540)
+   * - r21b, no insertion delay
+     - -218.2
+     - -15,260
+     - 217 (18 gate enables)
+     - 289 (273 to 562)
+
+r21b after repair at the tree stage: setup -25.7 ps, hold -186.7 ps with 6,880 hold buffers inserted (area
++3.2%). Setup skew as the tool reports it is 283 ps on clk_fab, 143 ps on clk_cfg and 38 ps on tck.
+
+Global route
+------------
+
+Global route (30 congestion iterations) ended with no overflow on any layer, then repaired at its own
+parasitics (``5_1_grt.log``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              758561        213561           28.15%             0 /  0 /  0
+    M3             1006563        259961           25.83%             0 /  0 /  0
+    M4              782123        138713           17.74%             0 /  0 /  0
+    M5              828548         66523            8.03%             0 /  0 /  0
+    M6              607017        153794           25.34%             0 /  0 /  0
+    M7              610844          2917            0.48%             0 /  0 /  0
+    Total          4593656        835469           18.19%             0 /  0 /  0
+    Total wirelength: 588240 um
+
+Setup repair at global route ended at -31.8 ps and -622.6 ps TNS on 53 endpoints, the worst in the AW and AR
+ingress page registers. Hold repair ran for 30 minutes, added about 1,600 buffers and stopped at -79.8 ps with
+-1.9 ns of TNS (RSZ-0064), the worst on ``u_walk.g_mt[3].owner_r[2]`` SI. The database then held 63,128 cells.
+Antenna repair found nothing, since the ASAP7 technology LEF has no antenna rules.
