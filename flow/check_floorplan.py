@@ -68,7 +68,8 @@ check(abs(die_w / die_h - 5.0) < 0.01, f"die {die_w:.2f} x {die_h:.2f} um is 5:1
 # Utilization: cells, taps and macros over the core
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / scale ** 2
+area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+           if inst.getMaster().getType() != "CORE_SPACER") / scale ** 2
 utilization = 100 * area / (core.dx() * core.dy() / scale ** 2)
 print(f"note  utilization {utilization:.1f}% against the {UTILIZATION_TARGET:.0f}% target, left open: a 5:1 outline "
       f"that the 84 um data macro fits cannot reach it at this size (design review DR-9)")
@@ -162,9 +163,42 @@ if routed:
                 break
     check(not above, f"no signal wire above M7 on {len(routed)} routed nets ({len(above)} found) {' '.join(above[:3])}")
 
-# Scan chains: walk each from scan_in to scan_out through flops, lockup latches and buffers
+# Scan chains: walk each from scan_in to scan_out through flops, lockup latches and buffers. Hold repair puts
+# buffers on nets that also feed logic, so each step searches the buffer tree below the net for the next stage.
 def next_loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def next_stage(net):
+    frontier = [net]
+    for _ in range(64):
+        following = []
+        for current in frontier:
+            for iterm in next_loads(current):
+                master = iterm.getInst().getMaster().getName()
+                pin = iterm.getMTerm().getName()
+                if pin == "SI" and master.startswith("SDFH"):
+                    return iterm.getInst(), "QN", 1
+                if pin == "D" and master.startswith("DLL") and "lockup" in iterm.getInst().getName():
+                    return iterm.getInst(), "Q", 0
+                if pin == "A" and re.match(r"^(BUF|HB)", master):
+                    output = iterm.getInst().findITerm("Y").getNet()
+                    if output is not None:
+                        following.append(output)
+        if any(b.getName().startswith("scan_out[") for current in following for b in current.getBTerms()):
+            return None
+        frontier = following
+    return None
+
+
+def reaches(net, port):
+    frontier = [net]
+    for _ in range(64):
+        if any(b.getName() == port for current in frontier for b in current.getBTerms()):
+            return True
+        frontier = [iterm.getInst().findITerm("Y").getNet() for current in frontier for iterm in next_loads(current)
+                    if iterm.getMTerm().getName() == "A" and re.match(r"^(BUF|HB)", iterm.getInst().getMaster().getName())]
+    return False
 
 
 lengths = []
@@ -177,21 +211,10 @@ for chain in range(CHAINS):
     for _ in range(100000):
         if net is None:
             break
-        if any(b.getName() == f"scan_out[{chain}]" for b in net.getBTerms()):
+        if reaches(net, f"scan_out[{chain}]"):
             reached = True
             break
-        step = None
-        for iterm in next_loads(net):
-            master = iterm.getInst().getMaster().getName()
-            pin = iterm.getMTerm().getName()
-            if pin == "SI" and master.startswith("SDFH"):
-                step = (iterm.getInst(), "QN", 1)
-            elif pin == "D" and master.startswith("DLL") and "lockup" in iterm.getInst().getName():
-                step = (iterm.getInst(), "Q", 0)
-            elif pin == "A" and re.match(r"^(BUF|HB)", master) and step is None:
-                step = (iterm.getInst(), "Y", 0)
-            if step and step[2]:
-                break
+        step = next_stage(net)
         if step is None:
             break
         inst, output, counted = step

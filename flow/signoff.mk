@@ -20,3 +20,10 @@ check-clocks:
 	  $(ORFS) run RUN_SCRIPT=flow/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_$$corner \
 	    CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner || status=1; \
 	done; exit $$status
+
+# Each layout check seen to fail on a bad input
+.PHONY: layout-check-tests
+layout-check-tests:
+	sh tests/check_slvt_fails.sh $(FINAL_ODB)
+	sh tests/check_clocks_fails.sh $(FLOW_VARIANT)
+	sh tests/check_routed_layers_fails.sh $(FINAL_ODB)

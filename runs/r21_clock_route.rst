@@ -86,3 +86,82 @@ Setup repair at global route ended at -31.8 ps and -622.6 ps TNS on 53 endpoints
 ingress page registers. Hold repair ran for 30 minutes, added about 1,600 buffers and stopped at -79.8 ps with
 -1.9 ns of TNS (RSZ-0064), the worst on ``u_walk.g_mt[3].owner_r[2]`` SI. The database then held 63,128 cells.
 Antenna repair found nothing, since the ASAP7 technology LEF has no antenna rules.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing on M2 to M7 took 98 minutes on 8 threads and 28 GB. The first two iterations were the slow
+ones (22 and 26 minutes) and the markers then fell quickly::
+
+    iteration      0       1      2     3    4    5    last
+    markers    22,948   3,336  2,809   70    8    8    0
+
+Most of iteration 0's markers were M2 end-of-line keep-outs (6,969) and M2 shorts (2,210) in the middle
+column. Fill, the final report and the GDS took another 13 minutes. The final report reads the extracted SPEF
+for each corner (``flow/final_post.tcl``, ``6_corner_slack.rpt``) and gives setup -35.1 ps at SS and hold
+-62.3 ps at FF with the flow's SDC, which sign-off repeated to the picosecond in func mode.
+
+.. image:: r21b_routed.png
+
+The clock nets of the routed layout (the gated branches of the walk unit and the middle column are the dense
+parts):
+
+.. image:: r21b_clocks.png
+
+Sign-off
+--------
+
+``signoff run signoff/ssf.toml --out build/signoff/full`` on r21b ended with SIGNOFF FAIL. Passed: lock,
+placement, size, grid, design, equiv, bench, macros, coverage, lvs, parasitics, corners, power, gatesim, drc
+(0 markers beyond the stock rules), ir, routing (0 router markers), rtl, constrained, exceptions, sdc and goals.
+Power is 54.0 mW on the workload, and the static drop is 1.52% (10.7 mV) against 2.4% with the bumps fed as in
+``signoff/ssf.toml``. The flow's own drop analysis, fed over every M9 strap end and without the workload's
+activity, had read 4.14% on VDD and 3.55% on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst figure
+     - cause
+   * - slack, setup at SS (func, mbist, capture)
+     - -35.1 ps, 32 endpoints, TNS -0.24 ns
+     - gated registers in ``u_walk`` clocked up to 290 ps after ungated ones
+   * - slack, hold (func, mbist, capture)
+     - -62.3 ps at FF, 143 endpoints
+     - ``reg_wdata`` into ``u_reg_port.field_wdata``, SI pins in ``u_walk.g_mt``
+   * - slack, hold in shift
+     - -190.6 ps at SS, 53 endpoints; ``tdo_en`` output hold -145.7 ps
+     - clk_cfg to clk_fab registers on one scan clock; the flow's SDC cuts hold there and never sees shift
+   * - clocks, port skew
+     - 101.5 ps from the mean at SS against 46.9 ps, 1,973 of 2,864 port registers
+     - the same gated branches
+   * - clocks, slew at TT
+     - 141.2 ps against 60 ps, 101 of 9,408 clock pins
+     - clock-gate outputs with too little buffering below them
+   * - electrical, slew
+     - 382.6 ps against 320 ps, 55 pins at SS
+     - nets lengthened by detailed routing, with no repair after it
+   * - electrical, port buffers
+     - 4 ports
+     - ``buffer_ports`` skips the resets held by case analysis; ``scan_in[3]`` not yet traced
+   * - structure, crossings
+     - 17 constant outputs, 116 unread inputs, 116 crossings unlisted
+     - the configuration lists none of them yet
+   * - record
+     - no row in ``runs/signoff.csv``
+     - no run with ``--record`` yet
+
+The project's own layout checks on the final database: the SLVT share is 6.86% (``flow/check_slvt.py``), the
+floorplan and scan check passes with twelve chains of 781 or 782 flops traced through the hold buffers, and the
+clock check misses its targets (skew 241.2 ps on clk_fab at SS, mean insertion 402.0 ps). Each check was seen
+to fail on a bad input (``make layout-check-tests``).
+
+Next
+----
+
+The tree is the common cause of the setup, port-skew and most hold misses. The clock gates should drive small
+groups of registers through one buffer level, so that the builder can keep insertion delay for the gates
+without taking 200 ps from their enables. Hold must also be repaired with the shift SDC loaded, the reset and
+scan ports need input buffers placed by ``insert_buffer``, and slew needs a repair round after detailed
+routing.

@@ -5,4 +5,5 @@ r16c,2026-12-24,e3860f0 with uncommitted RTL,3_place,-62.1,-287,-10.7,not routed
 r20a,2026-12-24,0153266 with uncommitted walk RTL,3_place,-2.4,-18,-10.2,not routed,not routed,7544 cells + 7820 macros,48949,42.8,"REGIONS 20; flow SDC holds resets inactive and counts test_mode from clk_cfg, so the flow's repair no longer stalls on reg_ack; 8 endpoints in u_aw_result; shift +4455; SLVT 6.8%"
 r20b,2026-12-24,97815ad,3_place,0.4,0,-9.9,not routed,not routed,7529 cells + 7820 macros,48763,42.8,"REGIONS 20; RTL with the shorter walk level-1 address path; setup met in func, mbist and capture at SS, shift +4446; 12 chains of 770-771 flops, 4 lockup latches; SLVT 7.1%"
 r20c,2026-12-24,2f799a5,3_place,-2.3,-7,-11.5,0 (global route probe before the tree),not routed,7621 cells + 7820 macros,49199,43.1,"REGIONS 20; RTL with one bus register in each of the nine collars; func = mbist = capture at SS, shift +4450; 8 endpoints within 2.3 ps (u_regfile, u_walk, u_aw_missq); 12 chains of 781-782 flops, 6 lockup latches; SLVT 7.0%; early sign-off in runs/r20_placement.rst"
-r21b,2026-12-24,ad92c62 with the clock-tree and routing settings,5_1_grt (detailed route running),-31.8,-622.6,-79.8,0,not routed,not measured,63128,not measured,"REGIONS 20; flow figures with propagated clocks and global-route parasitics; clock skew clk_fab 283 ps, clk_cfg 143 ps, tck 38 ps; about 8,500 hold buffers; detailed route iteration 0 ended with 22,948 markers; runs/r21_clock_route.rst; r21a (tree with insertion delay for the clock gates) was stopped at CTS repair at -63 ps"
+r21a,2026-12-24,ad92c62 with the clock-tree settings,4_cts (stopped during repair),-63.2,not measured,-288.3 (before repair),not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree builder default: the 162 clock gates on a tree of their own about 200 ps ahead of the registers; setup before repair -328.5 ps, 496 failing endpoints, TNS -17,670 ps; repair stalled at -63 ps on ar_valid into the slot gates and was stopped; runs/r21_clock_route.rst"
+r21b,2026-12-24,ad92c62 with the clock-tree and routing settings,6_final (GDS),-35.1,-240,-62.3,0,0,8851 cells + 7820 macros,63128,46.5,"REGIONS 20; tree without insertion delay; sign-off figures with extracted parasitics: setup -35.1 ps at SS in func/mbist/capture (32 endpoints), hold -46.7 SS / -54.0 TT / -62.3 FF, shift hold -190.6 ps; router markers 0, drc 0 beyond stock rules; IR 1.52%; power 54.0 mW; clock skew clk_fab 241 ps, port skew 101.5 ps, clock slew 141 ps at TT; SLVT 6.86%; global route 0 overflow, M2 28.2%; SIGNOFF FAIL; runs/r21_clock_route.rst"

@@ -9,9 +9,9 @@ a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
 ASAP7 at 1.066 GHz, with about 49,000 instances and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
-![placed layout, run r20c](runs/r20c_placed.png)
+![routed layout, run r21b](runs/r21b_routed.png)
 
-Placed layout of run r20c: walk cache and banks 0 and 1 west, ingress, region
+Routed layout of run r21b: walk cache and banks 0 and 1 west, ingress, region
 check and results in the middle, banks 2 and 3 east. Each bank is a tag macro
 (top) and a data macro (full height) across a logic channel.
 
@@ -31,11 +31,15 @@ rest on the fakeram models (typical view only) are estimates.
 | scan chains | 12, within 2% | 12 of 781-782 flops (0.13%) | r20c, `make scan-shift` |
 | utilization at first placement | 53% | 43.1% (open, DR-9) | r20c |
 | SLVT share | <= 28% of cells | 7.0% | r20c |
-| clock tree and global route | no overflow | overflow 0, 18% of routing resources, setup -31.8 ps, hold -79.8 ps after repair (flow figures) | r21 |
-| clock skew, clk_fab | (port skew 30 ps) | 283 ps, too high | r21 |
+| global route | no overflow | overflow 0, 18% of routing resources | r21b |
+| clock skew, clk_fab at SS | 30 ps | 241 ps (`flow/check_clocks.tcl`) | r21b |
 | mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open), control passes | `make mutants` |
-| sign-off | SIGNOFF PASS | not run: no routed database yet | |
-| static IR drop | <= 2.4% at the workload | not run | |
+| routed setup slack at SS, func/mbist/capture | >= 0 | -35.1 ps (32 endpoints) | r21b, whole sign-off run |
+| routed hold slack, func / shift | >= 0 | -62.3 ps (FF) / -190.6 ps | r21b, whole sign-off run |
+| router and DRC markers | 0 beyond stock | 0 and 0 | r21b, whole sign-off run |
+| static IR drop | <= 2.4% at the workload | 1.52% (10.7 mV at 54.0 mW, estimate on the SRAM models) | r21b, whole sign-off run |
+| utilization, routed | | 46.5% | r21b |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: structure, crossings, slack, clocks, electrical, record | r21b, whole sign-off run |
 
 ## Status
 
@@ -46,11 +50,15 @@ testbench that passes, synthesis, floorplan and placement at 0.938 ns in every
 mode, scan insertion and stitching, the shift simulation and the four-state
 reset check on the placed netlist.
 
-Open: the mutant check catches 23 of 30 mutants against the required 26
-(listed in `signoff/pending`); the clock tree has too much skew on clk_fab
-(run r21), detailed routing, the GDS and the whole sign-off run have not been
-completed; utilization stays below the 53% target for the reason in DR-9. RTL
-freeze is not declared. The design is not signed off.
+Open: run r21b is routed to GDS, and its whole sign-off run fails on
+structure (allow lists), crossings (no [[crossing]] entries yet), setup and
+hold slack, clock port skew and slew, electrical slew and port buffers, and
+the record; every item is in `signoff/pending` with its figure and cause. The
+common cause of the timing misses is the clk_fab tree, whose gated branches
+arrive up to 290 ps after the ungated ones (`runs/r21_clock_route.rst`). The
+mutant check catches 23 of 30 against 26. Utilization stays below the 53%
+target for the reason in DR-9. RTL freeze is not declared. The design is not
+signed off.
 
 The bench and mutant figures are from commit `ba7225d`; the RTL has not changed since `2f799a5`, which runs r20c and r21 were built from.
 
