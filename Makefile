@@ -16,8 +16,9 @@ all: place
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# Line and branch coverage of the bench runs beside the mutants, both in CI
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # Protocol models, outside CI (several minutes)
 model:

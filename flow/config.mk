@@ -42,9 +42,11 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
-# Clock tree: LVT buffers, the largest for the trunks along the 430 um die
+# Clock tree: LVT buffers, the largest for the trunks along the 430 um die. The tree is built on the three clock
+# pins' nets only: each clock gate is split to drive at most 20 registers directly (flow/icg_split.tcl) and is a
+# sink of the tree, balanced with the gate's own delay (runs/r22_clock_tree.rst)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list {$(CTS_BUF_LIST)}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_fab clk_cfg tck} -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -62,5 +64,9 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_post.tcl
 
 # Repair and reports, margins in ps
 export SETUP_SLACK_MARGIN = 5
+# Detailed routing lengthened nets past the slew limit at 55 pins (r21b), so slew and capacitance are repaired
+# with 20% to spare
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1

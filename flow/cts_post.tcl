@@ -35,6 +35,58 @@ global_connect
 set ::clock_tree_built 1
 source $::env(SSF_FLOW_SDC)
 estimate_parasitics -placement
+
+# tck and clk_cfg have small trees, clocked 120 and 190 ps after their pins, while clk_fab's registers are clocked
+# about 330 ps after theirs (r22a). In shift one scan clock drives all three pins, so the TAP and register-port
+# registers would launch 150 to 200 ps before the clk_fab registers that capture from them, and the TAP's outputs
+# would switch that much before the mean arrival that their output budget counts from. A chain of buffers at each
+# of the two pins brings its registers' mean arrival to clk_fab's, within half a buffer.
+proc ssf_mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "SSF clock balance: no register of $clock has an arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc ssf_balance_root {clock target} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $clock]
+  set x [expr {[ord::dbu_to_microns [[$port getBBox] xMin]] + 2.0}]
+  set y [ord::dbu_to_microns [[$port getBBox] yMin]]
+  set added 0
+  set mean [ssf_mean_arrival $clock]
+  set step 0.0
+  while {$added < 40} {
+    if {$added > 0 && $mean + $step / 2.0 >= $target} {
+      break
+    }
+    set previous $mean
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $clock] -location [list $x $y] \
+      -buffer_name ssf_${clock}_delay_$added -net_name ssf_${clock}_delay_$added
+    incr added
+    estimate_parasitics -placement
+    set mean [ssf_mean_arrival $clock]
+    set step [expr {$mean - $previous}]
+    if {$mean >= $target} {
+      break
+    }
+  }
+  puts [format "SSF clock balance: %s mean arrival %.1f ps after %d buffers, clk_fab %.1f ps" $clock $mean $added $target]
+}
+
+set ssf_fab_mean [ssf_mean_arrival clk_fab]
+foreach clock {tck clk_cfg} {
+  ssf_balance_root $clock $ssf_fab_mean
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
