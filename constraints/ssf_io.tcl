@@ -64,6 +64,9 @@ if {$ssf_mode eq "flow"} {
   set_input_delay -clock clk_fab -min 0 [get_ports scan_en]
   set_input_delay -clock clk_cfg -max 0 [get_ports test_mode]
   set_input_delay -clock clk_cfg -min 0 [get_ports test_mode]
+  # Both pins are static within a mode: sign-off holds them by case analysis, and the tester changes them only
+  # with the clocks stopped, so no hold check applies and repair puts no delay on their nets (r22 tree stage)
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # East: register port on clk_cfg

@@ -279,7 +279,9 @@ Register port (clk_cfg, east)
 
 The four phases are: ``reg_req`` rises; ``reg_ack`` rises; ``reg_req`` falls;
 ``reg_ack`` falls. A new request may rise at the edge after ``reg_ack`` is seen
-low. An access takes about eight clk_cfg cycles.
+low. An access takes about eight clk_cfg cycles. ``reg_rdata`` and ``reg_err``
+change only at the clk_cfg edge where ``reg_ack`` rises, and hold their values
+until the next such edge; a cfg reset clears both to 0.
 
 TAP (tck, east)
 ---------------

@@ -96,7 +96,9 @@ if {[info exists ::env(SSF_CTS_REPAIR)] && !$::env(SSF_CTS_REPAIR)} {
 }
 
 # Repair at the slow and fast corners, then legalize
-repair_timing_helper
+# The hold buffers of a scan chain whose links join registers of different clock gates outnumber the stock limit
+# of 20% of the cells (RSZ-0060 at 11,065 buffers in the first try of r22)
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -8,9 +8,15 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ssf/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS from the design config, so it is passed here. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# From the clock tree on, the hold buffers HB1xp67 to HB4xp67 are free: the platform's *xp* bars them with the
+# weak gates, and with plain buffers alone hold repair took 11,065 cells at the tree stage (r22, first try)
+FLOW_DONT_USE_BACK = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_BASE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+ORFS = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_BACK = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE_BACK)"
 
 .PHONY: synth floorplan place
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -42,16 +48,27 @@ route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
-	$(ORFS) do-cts
+	$(ORFS_BACK) do-cts
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt
+	$(ORFS_BACK) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl flow/final_post.tcl
-	$(ORFS) do-finish do-gds
+	$(ORFS_BACK) do-finish do-gds
+
+# ECO on a routed run: FLOW_VARIANT starts from the routed database of ECO_FROM (flow/eco.tcl), then fill and GDS
+ECO_FROM ?=
+ECO_SOURCE = $(FLOW_WORK)/results/asap7/ssf/$(ECO_FROM)
+.PHONY: eco
+eco:
+	test -n "$(ECO_FROM)" && test -f $(ECO_SOURCE)/5_route.odb
+	mkdir -p $(FLOW_RESULTS)
+	cp -p $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_* $(ECO_SOURCE)/3_* $(ECO_SOURCE)/4_* $(ECO_SOURCE)/5_* $(FLOW_RESULTS)/
+	$(ORFS_BACK) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_BACK) do-finish do-gds
 
 # Pre-route timing of a stage database in every sign-off mode, slow corner for setup
 TIMING_STAGE ?= 3_place

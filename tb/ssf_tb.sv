@@ -1240,6 +1240,29 @@ module ssf_tb;
     end
   end
 
+  // reg_rdata and reg_err change only as reg_ack rises, or while the cfg reset acts (interface specification,
+  // register port): sampled at each falling clk_cfg edge, after the rising edge's updates, and from the third
+  // edge after rst_cfg_n rises, when the synchronized reset has let go
+  logic [31:0] reg_rdata_seen;
+  logic        reg_err_seen;
+  logic        reg_ack_seen;
+  int          cfg_out_settle = 0;
+
+  always @(negedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      cfg_out_settle = 0;
+    end else if (cfg_out_settle < 3) begin
+      cfg_out_settle++;
+    end else if (cfg_checks && (reg_rdata !== reg_rdata_seen || reg_err !== reg_err_seen) &&
+                 !(reg_ack === 1'b1 && reg_ack_seen === 1'b0)) begin
+      fail($sformatf("reg_rdata %08h -> %08h, reg_err %b -> %b while reg_ack did not rise", reg_rdata_seen, reg_rdata,
+                     reg_err_seen, reg_err));
+    end
+    reg_rdata_seen = reg_rdata;
+    reg_err_seen = reg_err;
+    reg_ack_seen = reg_ack;
+  end
+
   always @(negedge rst_cfg_n) begin
     if (reg_drop_in_reset) begin
       reg_req = 1'b0;
