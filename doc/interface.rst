@@ -279,7 +279,10 @@ Register port (clk_cfg, east)
 
 The four phases are: ``reg_req`` rises; ``reg_ack`` rises; ``reg_req`` falls;
 ``reg_ack`` falls. A new request may rise at the edge after ``reg_ack`` is seen
-low. An access takes about eight clk_cfg cycles. ``reg_rdata`` and ``reg_err``
+low. An access takes about eight clk_cfg cycles, and ``reg_ack`` of an access
+that is performed rises no sooner than the fourth clk_cfg edge after
+``reg_req`` rises: the edge that takes the request, two synchronizer edges for
+the acknowledge, and the edge that raises ``reg_ack``. ``reg_rdata`` and ``reg_err``
 change only at the clk_cfg edge where ``reg_ack`` rises, and hold their values
 until the next such edge; a cfg reset clears both to 0.
 

@@ -996,6 +996,12 @@ module ssf_tb;
   logic          sync_wait = 1'b0;
   logic [15:0]   sync_prev = '0;
   int            fab_high_cycles = 0;
+  realtime       fab_release_time = 0;
+  bit            fab_release_clean = 1'b0;
+
+  always @(posedge rst_fab_n) begin
+    fab_release_time = $realtime;
+  end
 
   function automatic logic [160:0] tu_payload(bit port);
     if (port) begin
@@ -1122,6 +1128,14 @@ module ssf_tb;
     arready_next = ($urandom_range(0, 99) < arready_pct);
     if (fab_checks && rst_fab_n && fab_high_cycles > 4 && !wlk_rready) begin
       fail("wlk_rready low while the block is out of reset");
+    end
+    // The two-flop reset synchronizer (specification, resets): with rst_fab_n risen between edges, the block is
+    // still in reset at the second edge, so wlk_rready is low until that edge has passed
+    if (fab_high_cycles == 1) begin
+      fab_release_clean = ($realtime - fab_release_time) > 0.005;
+    end
+    if (fab_checks && !test_mode && fab_release_clean && fab_high_cycles == 2 && wlk_rready) begin
+      fail("wlk_rready high at the second clk_fab edge after rst_fab_n rose, before the reset synchronizer let go");
     end
 
     // Walk read data channel
@@ -1313,6 +1327,11 @@ module ssf_tb;
     end
     reg_req = 1'b0;
     if (done) begin
+      // The edge that takes the request, two synchronizer edges for the acknowledge and the edge that raises
+      // reg_ack (interface specification, register port): no sooner than the fourth edge
+      if (!err && waited < 4) begin
+        fail($sformatf("reg_ack seen %0d clk_cfg edges after reg_req, sooner than the fourth", waited + 1));
+      end
       if (we && rdata != 32'h0) begin
         fail($sformatf("reg_rdata %08h on a write acknowledge", rdata));
       end
