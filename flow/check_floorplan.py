@@ -71,6 +71,12 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
            if inst.getMaster().getType() != "CORE_SPACER") / scale ** 2
 utilization = 100 * area / (core.dx() * core.dy() / scale ** 2)
+macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / scale ** 2
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells
+                if inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")) / scale ** 2
+core_area = core.dx() * core.dy() / scale ** 2
+print(f"note  areas: die {die.dx() * die.dy() / scale ** 2:.1f} um2, core {core_area:.1f} um2, macros {macro_area:.1f} um2, "
+      f"standard cells {cell_area:.1f} um2 ({100 * cell_area / (core_area - macro_area):.1f}% of the core outside the macros)")
 print(f"note  utilization {utilization:.1f}% against the {UTILIZATION_TARGET:.0f}% target, left open: a 5:1 outline "
       f"that the 84 um data macro fits cannot reach it at this size (design review DR-9)")
 

@@ -165,3 +165,19 @@ groups of registers through one buffer level, so that the builder can keep inser
 without taking 200 ps from their enables. Hold must also be repaired with the shift SDC loaded, the reset and
 scan ports need input buffers placed by ``insert_buffer``, and slew needs a repair round after detailed
 routing.
+
+Scan shift and four-state check on the final netlist
+----------------------------------------------------
+
+Both project scripts were run on r21b's ``6_final.odb`` (``make scan-shift four-state
+DFT_DB=build/flow/results/asap7/ssf/r21/6_final.odb``):
+
+- shift through the twelve chains: 12 passed, 0 failed; lengths 781 to 782 (0.13% apart), 9,377 of 9,377 scan
+  flops on passing chains; chains whose length is even come out true at ``scan_out``, the others inverted.
+- four-state reset check (Icarus, every input known, tck held at 0): FOUR-STATE PASS; 1,043 samples of 11
+  outputs from 20 ns in reset to 1,000 cycles after release; ``ar_ready`` and ``aw_ready`` rise 247.7 ns and
+  ``cmd_ready`` 246.7 ns after the start, at the end of the first sweep.
+
+MBIST on the final netlist is run by the sign-off command's gatesim check, which runs every bench run, ``bist``
+(March C- on all nine macros) and ``bist_fault`` (a planted fault in each macro in turn, each run expected to fail
+that macro alone) among them, on the synthesized and the final netlists; it passed in the whole run above.

@@ -130,3 +130,14 @@ between registers of different gates takes a buffer.
 Second try: ``scan_en`` and ``test_mode`` have no hold check in the flow's constraints (both are held by case
 analysis in every sign-off mode and change only with the clocks stopped), the hold cells HB1xp67 to HB4xp67 are
 free from the tree stage on (``FLOW_DONT_USE_BACK``), and the buffer limit is 40%.
+
+The second try met setup (+4.0 ps at SS) and hold (+15.0 ps, 3,616 hold buffers). Its clock slew at TT (own
+script on ``4_cts.odb`` with the TT views and placement parasitics) was over the 60 ps limit on 109 of 9,417
+register clock pins, worst 146.7 ps: gate parts of up to 20 registers were spread over up to 165 um, since the
+registers of a gate are not placed together (the bank's ``op_clk`` part spanned 142.5 by 21.9 um and reached
+96.2 ps).
+
+Third try, which r22 continues: parts are also cut until each spans at most 40 um (width plus height). 163 gates
+became 478. At the tree stage setup is +2.0 ps at SS after repair (from -377.3 ps on the ``g_mt`` gate enables)
+and hold +14.8 ps with 539 hold buffers. One register clock pin of 9,417 is over 60 ps at TT (69.0 ps at
+``u_walk.wd_sid[5]``, on a leaf net of the tree builder's own with 9 registers across 107.6 um).

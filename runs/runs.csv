@@ -7,3 +7,11 @@ r20b,2026-12-24,97815ad,3_place,0.4,0,-9.9,not routed,not routed,7529 cells + 78
 r20c,2026-12-24,2f799a5,3_place,-2.3,-7,-11.5,0 (global route probe before the tree),not routed,7621 cells + 7820 macros,49199,43.1,"REGIONS 20; RTL with one bus register in each of the nine collars; func = mbist = capture at SS, shift +4450; 8 endpoints within 2.3 ps (u_regfile, u_walk, u_aw_missq); 12 chains of 781-782 flops, 6 lockup latches; SLVT 7.0%; early sign-off in runs/r20_placement.rst"
 r21a,2026-12-24,ad92c62 with the clock-tree settings,4_cts (stopped during repair),-63.2,not measured,-288.3 (before repair),not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree builder default: the 162 clock gates on a tree of their own about 200 ps ahead of the registers; setup before repair -328.5 ps, 496 failing endpoints, TNS -17,670 ps; repair stalled at -63 ps on ar_valid into the slot gates and was stopped; runs/r21_clock_route.rst"
 r21b,2026-12-24,ad92c62 with the clock-tree and routing settings,6_final (GDS),-35.1,-240,-62.3,0,0,8851 cells + 7820 macros,63128,46.5,"REGIONS 20; tree without insertion delay; sign-off figures with extracted parasitics: setup -35.1 ps at SS in func/mbist/capture (32 endpoints), hold -46.7 SS / -54.0 TT / -62.3 FF, shift hold -190.6 ps; router markers 0, drc 0 beyond stock rules; IR 1.52%; power 54.0 mW; clock skew clk_fab 241 ps, port skew 101.5 ps, clock slew 141 ps at TT; SLVT 6.86%; global route 0 overflow, M2 28.2%; SIGNOFF FAIL; runs/r21_clock_route.rst"
+r22a,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: split gates, insertion delay (kept); arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps at SS, ungated 321-376; clk_cfg 181-211, tck 117-122; runs/r22_clock_tree.rst"
+r22b,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: split gates, -no_insertion_delay; arrivals at the register clock pins with placement parasitics: clk_fab 302-433 ps at SS, ungated 302-357; runs/r22_clock_tree.rst"
+r22c,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with -balance_levels; arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps, no change; runs/r22_clock_tree.rst"
+r22d,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with register clusters of 12 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst"
+r22e,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22d with -balance_levels; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst"
+r22f,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 2 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 319-454 ps; runs/r22_clock_tree.rst"
+r22g,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters within 50 um; arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps, no change; runs/r22_clock_tree.rst"
+r22h,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 8 within 40 um; arrivals at the register clock pins with placement parasitics: clk_fab 318-417 ps; runs/r22_clock_tree.rst"
