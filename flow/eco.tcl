@@ -57,6 +57,40 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock gates whose registers see more than SSF_ECO_GATE_SLEW ps of clock slew at SS take the next larger gate:
+# the sign-off limit is 60 ps at TT, and TT slews were 0.78 of SS ones on r22's clock pins (64.6 ps against 82.5)
+set gate_slew_limit [expr {[info exists ::env(SSF_ECO_GATE_SLEW)] ? $::env(SSF_ECO_GATE_SLEW) : 72.0}]
+set bigger [dict create ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L \
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L]
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] || ![dict exists $bigger $master]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $gate_slew_limit} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $bigger $master]]
+    puts [format "SSF ECO: %s from %s to %s, clock slew %.1f ps at SS" [$inst getName] $master [dict get $bigger $master] $worst]
+    incr upsized
+  }
+}
+puts "SSF ECO: $upsized clock gates sized up"
+
 # Repairs at both corners: slew and capacitance with the flow's margins, then hold, then setup
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -106,8 +140,8 @@ puts "SSF ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# The routing layers (M2 to M7) are those set at the floorplan and kept in the database
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
 
 # Fill and supplies as the flow's own fill step does
 filler_placement $::env(FILL_CELLS)
