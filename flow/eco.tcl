@@ -1,9 +1,11 @@
-# ECO on the routed database: slew, capacitance and hold repair at extracted parasitics, then incremental routing
+# ECO on the routed database: slew, capacitance, hold and setup repair at extracted parasitics, then routing again
 #
-# Run by 'make eco' (flow/flow.mk) in the ORFS environment of the variant SSF_ECO_FROM, writing the variant's
-# 5_route.odb in RESULTS_DIR. Detailed routing lengthens nets, and the flow repairs nothing after it: the slew
-# misses and the last hold misses of a routed run are mended here, and only the nets whose pins changed or moved
-# are routed again.
+# Run by 'make eco' (flow/flow.mk) in the ORFS environment of a new variant, from the routed database of the variant
+# ECO_FROM. Detailed routing lengthens nets, and the flow repairs nothing after it: the slew misses and the last
+# setup and hold misses of a routed run are mended here at the parasitics extracted from its wires. The repaired
+# database then enters the flow again at global routing, written as the variant's 4_cts.odb with every signal wire
+# removed: incremental detailed routing in this session (only the touched nets) ended with two million markers and a
+# crash on r22 (r22e, first try), while the flow's own routing from guides had routed r22 clean.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -32,30 +34,14 @@ proc ssf_report {label} {
 ssf_extract
 ssf_report "before"
 
-# Snapshot of every net's pins and every cell's place and master, to find what the repair touched
+# Snapshot of every cell's master, to find what the repair added or resized
 set block [ord::get_db_block]
-proc ssf_net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-  }
-  return [lsort $pins]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set before_nets [$net getName] [ssf_net_signature $net]
-}
 set before_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Clock gates whose registers see more than SSF_ECO_GATE_SLEW ps of clock slew at SS take the next larger gate:
 # the sign-off limit is 60 ps at TT, and TT slews were 0.78 of SS ones on r22's clock pins (64.6 ps against 82.5)
@@ -121,34 +107,21 @@ foreach inst $locked {
 check_placement -verbose
 puts "SSF ECO: $unlocked new or resized cells legalized"
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set rerouted 0
+# Every signal wire goes; the flow routes the whole block again from global routing
+set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [ssf_net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
-puts "SSF ECO: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "SSF ECO: wires of $unrouted nets removed"
 
-set_thread_count $::env(NUM_CORES)
-# The routing layers (M2 to M7) are those set at the floorplan and kept in the database
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1
-
-# Fill and supplies as the flow's own fill step does
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-ssf_extract
-ssf_report "after"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+estimate_parasitics -placement
+ssf_report "after, at placement parasitics"
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

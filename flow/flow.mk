@@ -59,15 +59,20 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl flow/final_post.tcl
 	$(ORFS_BACK) do-finish do-gds
 
-# ECO on a routed run: FLOW_VARIANT starts from the routed database of ECO_FROM (flow/eco.tcl), then fill and GDS
+# ECO on a routed run: FLOW_VARIANT starts from the routed database of ECO_FROM, is repaired at extracted
+# parasitics (flow/eco.tcl) and is routed again from global routing, then fill and GDS
 ECO_FROM ?=
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/ssf/$(ECO_FROM)
 .PHONY: eco
 eco:
 	test -n "$(ECO_FROM)" && test -f $(ECO_SOURCE)/5_route.odb
 	mkdir -p $(FLOW_RESULTS)
-	cp -p $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_* $(ECO_SOURCE)/3_* $(ECO_SOURCE)/4_* $(ECO_SOURCE)/5_* $(FLOW_RESULTS)/
-	$(ORFS_BACK) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp -p $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_* $(ECO_SOURCE)/3_* $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc \
+	  $(FLOW_RESULTS)/
+	$(ORFS_BACK) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=4_9_eco
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS_BACK) do-5_1_grt
+	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_BACK) do-finish do-gds
 
 # Pre-route timing of a stage database in every sign-off mode, slow corner for setup
@@ -87,6 +92,16 @@ image:
 	mkdir -p $(FLOW_REPORTS)
 	echo 'read_db $(FLOW_RESULTS)/$(IMAGE_STAGE).odb; write_def $(FLOW_REPORTS)/$(IMAGE_STAGE).def' | openroad -no_init -no_splash -exit
 	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_REPORTS)/$(IMAGE_STAGE).def -rd png=$(FLOW_REPORTS)/$(IMAGE_STAGE).png
+
+# Pictures of a routed run for its record: the finish stage's own pictures of the routing, the clock nets and the
+# routing congestion, scaled down into runs/ (RECORD_NAME names them)
+RECORD_NAME ?= $(FLOW_VARIANT)
+.PHONY: record-images
+record-images:
+	for name in routing clocks congestion; do \
+	  klayout -zz -r flow/shrink_image.py -rd src=$(FLOW_REPORTS)/final_$$name.webp.png \
+	    -rd dst=runs/$(RECORD_NAME)_$$name.png -rd width=1400 || exit 1; \
+	done
 
 # Floorplan and scan targets on the placed database, and the proof that the check can fail
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb

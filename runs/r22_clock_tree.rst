@@ -141,3 +141,85 @@ Third try, which r22 continues: parts are also cut until each spans at most 40 u
 became 478. At the tree stage setup is +2.0 ps at SS after repair (from -377.3 ps on the ``g_mt`` gate enables)
 and hold +14.8 ps with 539 hold buffers. One register clock pin of 9,417 is over 60 ps at TT (69.0 ps at
 ``u_walk.wd_sid[5]``, on a leaf net of the tree builder's own with 9 registers across 107.6 um).
+
+Routing and GDS (r22)
+---------------------
+
+r22 continues the third try's tree (flow commands as ``make cts route finish`` run them, started by hand from the
+copied placement, since the constraints had changed since r20c's synthesis; logs in
+``build/flow/logs/asap7/ssf/r22``).
+
+Global route: no overflow on any layer, 18.1% of the routing resources used, 587,586 um of wire::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              758095        212155           27.99%             0 /  0 /  0
+    M3             1006563        257332           25.57%             0 /  0 /  0
+    M4              782123        133967           17.13%             0 /  0 /  0
+    M5              828548         68940            8.32%             0 /  0 /  0
+    M6              607017        154689           25.48%             0 /  0 /  0
+    M7              610844          3153            0.52%             0 /  0 /  0
+
+Repair at global-route parasitics took setup from -200.4 ps (894 endpoints, the ``g_mt`` entries and gate
+enables) to -10.3 ps (12 endpoints, -20.3 ps in all), and hold to +15.0 ps with 94 hold buffers.
+
+Detailed routing on 12 threads took 31 minutes and 25 GB: 20,783 markers after the first iteration, 0 after the
+seventh. Fill, the final report and the GDS took 16 minutes. The flow's final report (extracted parasitics, each
+corner its own SPEF) gives setup -67.9 ps at SS and hold +0.5 ps at FF with the flow's constraints.
+
+Pictures from the finish stage (``make record-images FLOW_VARIANT=r22``): routing, clock nets and routing
+congestion.
+
+.. image:: r22_routing.png
+.. image:: r22_clocks.png
+.. image:: r22_congestion.png
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ssf.toml --out build/signoff/full --record`` on r22: SIGNOFF FAIL, 25 checks passed; failed:
+slack, clocks, electrical, record (the record only on its stale pending row; the run wrote ``runs/signoff.csv``).
+Against r21b, structure, crossings, port skew, port buffers, output hold in shift and the mutants now pass.
+
+.. list-table:: r22 against r21b, whole sign-off runs
+   :header-rows: 1
+
+   * - item
+     - r21b
+     - r22
+   * - setup, SS, func/mbist/capture
+     - -35.1 ps, 32 endpoints
+     - -67.9 ps, 89 endpoints, -2.07 ns in all
+   * - hold, func/mbist/capture
+     - -62.3 ps (FF)
+     - -3.8 ps (FF, ``ar_sid[11]`` into ``u_ar_ingress.ing_sid[11]``), 4 endpoints
+   * - hold, shift
+     - -190.6 ps
+     - -28.6 ps (FF, ``u_reg_port.req_cfg`` into the request synchronizer), 17 endpoints
+   * - output hold, shift
+     - -145.7 ps
+     - met
+   * - clock slew at TT
+     - 141.2 ps, 101 pins over 60 ps
+     - 64.6 ps, 1 pin (``g_bank[0].u_bank.op_entry[63]``)
+   * - clock port skew
+     - 101.5 ps
+     - met (figure 48.1 ps)
+   * - electrical slew, SS
+     - 55 pins over 320 ps
+     - 11 pins, worst 427.9 ps at ``u_walk.g_mt[3].sid_r[18]`` D
+   * - port buffers
+     - 4 inputs without
+     - met
+   * - cells placed, cell area
+     - 63,128
+     - 56,555, 8,509.9 um2
+   * - power, IR drop
+     - 54.0 mW, 1.52%
+     - 54.8 mW, 1.54%
+
+The worst setup path (flow's report, SS) runs from ``u_walk.cmd_mt_req_q[1]`` through 21 cells to
+``u_walk.g_mt[3].entry_r[5]``: its launch register is clocked at 350.7 ps on the registers' tree and its capture
+register at 291.8 ps behind an ICG on the gates' tree, 59 ps of skew against it, and one buffer on a 24 fF net
+takes 161.8 ps. The remaining shift hold misses are on the crossings (``req_cfg`` into ``u_req_sync``,
+``field_wdata`` into ``acc_wdata``), which the flow's constraints timed with no common period between clk_fab and
+clk_cfg (STA-1010), so repair never saw them; the flow's clk_cfg and tck periods are now 4,690 and 18,760 ps.
