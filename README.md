@@ -9,68 +9,84 @@ a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
 ASAP7 at 1.066 GHz, with about 49,000 instances and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout, run r21b](runs/r21b_routed.png)
+![routed layout, run r22](runs/r22_routing.png)
 
-Routed layout of run r21b: walk cache and banks 0 and 1 west, ingress, region
-check and results in the middle, banks 2 and 3 east. Each bank is a tag macro
-(top) and a data macro (full height) across a logic channel.
+Routed layout of run r22 (the finish stage's picture): walk cache and banks 0
+and 1 west, ingress, region check and results in the middle, banks 2 and 3
+east. Each bank is a tag macro (top) and a data macro (full height) across a
+logic channel.
 
 ## Targets and results
 
-Figures come from the runs named; the run records are in `runs/`. Figures that
-rest on the fakeram models (typical view only) are estimates.
+Figures come from the runs named; the run records are in `runs/`, the sign-off
+figures of the last whole run in `runs/signoff.csv`. Figures that rest on the
+fakeram models (typical view only) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1750 | bench `test=hits` (`make bench`) |
 | longest hit, port to port | <= 8 cycles | 8 | bench `test=hits` |
 | MBIST cycles, March C- on all nine macros | < 20,000 | 2,629 | bench `test=bist` |
-| size | about 50,000 instances | 48,024 cells at synthesis, 49,199 placed | first synthesis, r20c |
-| placed setup WNS at SS, func/mbist/capture | >= -47 ps | -2.3 ps | r20c |
-| placed setup WNS at SS, shift | >= -47 ps | +4,450 ps | r20c |
-| scan chains | 12, within 2% | 12 of 781-782 flops (0.13%) | r20c, `make scan-shift` |
+| line and branch coverage | 90% | 97.9% lines, 95.0% branches | r22 whole sign-off run (also in CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` (also in CI) |
+| size | about 50,000 instances | 48,872 cells at synthesis, 56,555 placed in the final layout | r22 whole sign-off run |
+| scan chains | 12, within 2% | 12 of 781-782 flops (0.13%), shift passes on the final netlist | r21b and r22, `make scan-shift` |
 | utilization at first placement | 53% | 43.1% (open, DR-9) | r20c |
-| SLVT share | <= 28% of cells | 7.0% | r20c |
-| global route | no overflow | overflow 0, 18% of routing resources | r21b |
-| clock skew, clk_fab at SS | 30 ps | 241 ps (`flow/check_clocks.tcl`) | r21b |
-| mutants caught | 26 of 30, 14 of 20 in control | 23 of 30 (open), control passes | `make mutants` |
-| routed setup slack at SS, func/mbist/capture | >= 0 | -35.1 ps (32 endpoints) | r21b, whole sign-off run |
-| routed hold slack, func / shift | >= 0 | -62.3 ps (FF) / -190.6 ps | r21b, whole sign-off run |
-| router and DRC markers | 0 beyond stock | 0 and 0 | r21b, whole sign-off run |
-| static IR drop | <= 2.4% at the workload | 1.52% (10.7 mV at 54.0 mW, estimate on the SRAM models) | r21b, whole sign-off run |
-| utilization, routed | | 46.5% | r21b |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: structure, crossings, slack, clocks, electrical, record | r21b, whole sign-off run |
+| utilization, routed | | 45.5% | r22 |
+| SLVT share | <= 28% of cells | 7.78% | r22, `make check-slvt` |
+| global route | no overflow | overflow 0, 18.1% of routing resources | r22 |
+| clock skew, clk_fab at SS | 30 ps | 100.7 ps (`flow/check_clocks.tcl`; 241 ps in r21b) | r22 |
+| clock port skew | <= 46.9 ps | met | r22 whole sign-off run |
+| clock slew at TT | <= 60 ps | 64.6 ps on 1 of 9,408 clock pins | r22 whole sign-off run |
+| routed setup slack at SS, func/mbist/capture | >= 0 | -67.9 ps (89 endpoints) | r22 whole sign-off run |
+| routed hold slack, func / shift | >= 0 | -3.8 ps / -28.6 ps (FF) | r22 whole sign-off run |
+| electrical slew | <= 320 ps | 11 pins over, worst 427.9 ps | r22 whole sign-off run |
+| router and DRC markers | 0 beyond stock | 0 and 0 | r22 whole sign-off run |
+| static IR drop | <= 2.4% at the workload | 1.54% (10.7 mV at 54.8 mW, estimate on the SRAM models) | r22 whole sign-off run |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks (one slew pin), electrical | r22 whole sign-off run |
 
 ## Status
 
 Closed: specification and interface specification (`doc/`), design review
 table, Murphi models of the messages and the bank pipeline (`make model`),
 Python reference model and its tests, full RTL, a twelve-run self-checking
-testbench that passes, synthesis, floorplan and placement at 0.938 ns in every
-mode, scan insertion and stitching, the shift simulation and the four-state
-reset check on the placed netlist.
+testbench that passes with 26 of 30 mutants caught, synthesis, floorplan and
+placement, scan insertion and stitching, clock trees, routing and the GDS of
+run r22, the shift simulation and the four-state reset check on the final
+netlist of r21b, allow lists and crossing entries that pass.
 
-Open: run r21b is routed to GDS, and its whole sign-off run fails on
-structure (allow lists), crossings (no [[crossing]] entries yet), setup and
-hold slack, clock port skew and slew, electrical slew and port buffers, and
-the record; every item is in `signoff/pending` with its figure and cause. The
-common cause of the timing misses is the clk_fab tree, whose gated branches
-arrive up to 290 ps after the ungated ones (`runs/r21_clock_route.rst`). The
-mutant check catches 23 of 30 against 26. Utilization stays below the 53%
-target for the reason in DR-9. RTL freeze is not declared. The design is not
-signed off.
+Open: r22's whole sign-off run fails on setup (-67.9 ps at SS), hold (-3.8 ps
+in func, -28.6 ps in shift, both at FF), clock slew on one pin and electrical
+slew on 11 pins; every item is in `signoff/pending` with its figure and
+cause. The clk_fab skew is 100.7 ps against the project's 30 ps target.
+Utilization stays below the 53% target for the reason in DR-9. The design is
+not signed off.
 
-The bench and mutant figures are from commit `ba7225d`; the RTL has not changed since `2f799a5`, which runs r20c and r21 were built from.
+## RTL freeze
+
+The RTL is frozen as of commit `2f799a5`: `rtl/` has not changed since, and
+runs r20c, r21 and r22 were built from it. A later RTL change needs a reason
+from a report, a review or a failing test. Areas of the first placement (r20c,
+`flow/check_floorplan.py`): cells 7,620.8 um2 (49,199 cells), macros 7,820.4
+um2, core 36,209.7 um2 (die 37,324.8 um2); utilization 43.1% (cells, taps and
+macros over the core) against the 53% starting target, 26.8% of the core
+outside the macros. The outline stays as it is (design review, DR-9).
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, mutants), the model tests, the flow through global placement, the early sign-off of the placed database and the floorplan and scan check |
+| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants), the model tests, the flow through global placement, the early sign-off of the placed database and the floorplan and scan check |
 | `make bench` | the testbench through the sign-off command |
+| `make mutants` | bench, line and branch coverage and mutants through the sign-off command |
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
-| `make scan-shift`, `make four-state` | shift through the twelve chains, and the Icarus reset check, on the newest flow database |
+| `make cts route finish` | clock trees, global and detailed routing, fill and the GDS (`FLOW_VARIANT` names the run folder) |
+| `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`), then routing again and the GDS as run B |
+| `make signoff FLOW_VARIANT=A` | the flow to the GDS, the whole sign-off run on it and the project's layout checks; outside CI, not yet run end to end from a clean checkout |
+| `make layout-checks`, `make check-clocks`, `make check-slvt` | clock skew and insertion delay per domain, SLVT share, floorplan, utilization, areas and chains of the final layout |
+| `make scan-shift`, `make four-state` (`DFT_DB=...`) | shift through the twelve chains, and the Icarus reset check, on a flow database (the newest placed one by default) |
+| `make record-images FLOW_VARIANT=A` | the finish stage's pictures of run A, scaled into `runs/` |
 
 Tools this project needs, all installed on the machine: the `signoff`
 command (the project's sign-off, which only a SIGNOFF PASS signs off),
