@@ -223,3 +223,12 @@ register at 291.8 ps behind an ICG on the gates' tree, 59 ps of skew against it,
 takes 161.8 ps. The remaining shift hold misses are on the crossings (``req_cfg`` into ``u_req_sync``,
 ``field_wdata`` into ``acc_wdata``), which the flow's constraints timed with no common period between clk_fab and
 clk_cfg (STA-1010), so repair never saw them; the flow's clk_cfg and tck periods are now 4,690 and 18,760 ps.
+
+Scan shift and four-state check on r22's final netlist (``make scan-shift four-state
+DFT_DB=build/flow/results/asap7/ssf/r22/6_final.odb``): 12 chains passed, 0 failed, lengths 781 to 782 (0.13%
+apart), 9,377 of 9,377 scan flops on passing chains; FOUR-STATE PASS, the ready outputs rising 247.7 ns
+(``ar_ready``, ``aw_ready``) and 246.7 ns (``cmd_ready``) after the start. The project's layout checks on the
+final database (``make layout-checks FLOW_VARIANT=r22``): SLVT 7.78% of 56,499 cells (pass); floorplan and scan
+targets met, utilization 45.5% against 53% (open, DR-9); clock check RESULT MISS on clk_fab skew (100.7 ps at SS,
+73.7 ps at FF, against 30 ps; mean insertion 340.3 ps within 400 ps), clk_cfg (20.8 ps) and tck (4.6 ps) within
+it.
