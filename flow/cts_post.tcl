@@ -32,8 +32,7 @@ foreach entry $::ssf_macro_clocks {
 global_connect
 
 # Constraints with the tree built, so that port budgets count from the mean clock arrival
-set ::clock_tree_built 1
-source $::env(SSF_FLOW_SDC)
+source $::env(PROJECT_ROOT)/flow/flow_sdc.tcl
 estimate_parasitics -placement
 
 # tck and clk_cfg have small trees, clocked 120 and 190 ps after their pins, while clk_fab's registers are clocked

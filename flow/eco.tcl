@@ -9,8 +9,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
-set ::clock_tree_built 1
-source $::env(SSF_FLOW_SDC)
+source $::env(PROJECT_ROOT)/flow/flow_sdc.tcl
 
 # M8 and M9 carry only power; the extraction rules cover M1 to M9
 proc ssf_extract {} {
