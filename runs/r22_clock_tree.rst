@@ -232,3 +232,70 @@ final database (``make layout-checks FLOW_VARIANT=r22``): SLVT 7.78% of 56,499 c
 targets met, utilization 45.5% against 53% (open, DR-9); clock check RESULT MISS on clk_fab skew (100.7 ps at SS,
 73.7 ps at FF, against 30 ps; mean insertion 340.3 ps within 400 ps), clk_cfg (20.8 ps) and tck (4.6 ps) within
 it.
+
+ECO (r22e)
+----------
+
+``make eco FLOW_VARIANT=r22e ECO_FROM=r22`` (``flow/eco.tcl``): r22's routed database with its wires extracted
+(OpenRCX, the platform's rules, each corner reading the same SPEF) read -67.9 ps of setup and -10.9 ps of hold
+with the flow's constraints. The ECO sized up the six clock gates whose registers saw over 72 ps of clock slew at
+SS (to ICGx5), repaired slew on 28 nets (26 buffers), hold on 73 endpoints (55 buffers) and setup (136 cells
+resized, 6 cloned), leaving -4.4 ps at extracted parasitics, and legalized the 206 new or resized cells with the
+others locked.
+
+Its first try routed only the touched nets again in the same session: detailed routing ended its first iteration
+with 2,124,318 markers and then crashed (``checkConnectivity break``). The ECO now removes every signal wire and
+writes the repaired database as r22e's ``4_cts.odb``, from which the flow's own global route (no overflow; M2
+28.2%), its repair at global-route parasitics (setup +5.2 ps, 103 hold buffers), detailed route (41 minutes on 8
+threads, 0 markers) and the GDS follow.
+
+``signoff run signoff/ssf.toml --out build/signoff/full --record`` on r22e: SIGNOFF FAIL, 25 checks passed; failed:
+electrical (only its stale pending row: the slew misses are gone); open: slack and clocks.
+
+.. list-table:: r22e against r22, whole sign-off runs
+   :header-rows: 1
+
+   * - item
+     - r22
+     - r22e
+   * - setup, SS, func/mbist/capture
+     - -67.9 ps, 89 endpoints
+     - -28.6 ps, 23 endpoints, -0.17 ns in all (``u_regfile.read_addr_q[1]`` to ``u_regfile.acc_rdata[15]``)
+   * - hold, func/mbist/capture
+     - -3.8 ps (FF)
+     - met (+4.0 ps at FF)
+   * - hold, shift
+     - -28.6 ps (FF), 17 endpoints
+     - -28.5 ps (FF), 7 endpoints
+   * - clock slew at TT
+     - 64.6 ps, 1 pin
+     - 63.2 ps, 6 pins
+   * - electrical slew
+     - 11 pins over
+     - met
+   * - clk_fab skew at SS / FF (``flow/check_clocks.tcl``)
+     - 100.7 / 73.7 ps
+     - 79.0 / 57.6 ps
+   * - cells placed, cell area, utilization
+     - 56,555, 8,509.9 um2, 45.5%
+     - 57,041, 8,567.3 um2, 45.7%
+   * - SLVT share
+     - 7.78%
+     - 7.96%
+   * - power, IR drop
+     - 54.8 mW, 1.54%
+     - 54.8 mW, 1.54%
+
+The shift-mode hold misses stayed because the stage SDCs of r22 and r22e still carried ``set_false_path -hold``
+between the clocks: r22 started from r20c's placement, whose SDC came from the constraints of that time, and
+sourcing the flow's SDC again after the tree replaces clocks and delays but keeps every exception already read.
+``flow/flow_sdc.tcl`` now removes those cuts before it sources the flow's SDC (in ``flow/cts_post.tcl`` and
+``flow/eco.tcl``); with them removed the flow's timer reads the same -28.5 ps on ``u_req_sync`` as sign-off. No
+run has used it yet.
+
+Scan shift and four-state check on r22e's final netlist: 12 passed, 0 failed; FOUR-STATE PASS. Floorplan and scan
+targets met (``flow/check_floorplan.py``).
+
+.. image:: r22e_routing.png
+.. image:: r22e_clocks.png
+.. image:: r22e_congestion.png
