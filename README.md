@@ -9,9 +9,9 @@ a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
 ASAP7 at 1.066 GHz, with about 49,000 instances and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout, run r22](runs/r22_routing.png)
+![routed layout, run r22e](runs/r22e_routing.png)
 
-Routed layout of run r22 (the finish stage's picture): walk cache and banks 0
+Routed layout of run r22e (the finish stage's picture): walk cache and banks 0
 and 1 west, ingress, region check and results in the middle, banks 2 and 3
 east. Each bank is a tag macro (top) and a data macro (full height) across a
 logic channel.
@@ -27,23 +27,23 @@ fakeram models (typical view only) are estimates.
 | sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1750 | bench `test=hits` (`make bench`) |
 | longest hit, port to port | <= 8 cycles | 8 | bench `test=hits` |
 | MBIST cycles, March C- on all nine macros | < 20,000 | 2,629 | bench `test=bist` |
-| line and branch coverage | 90% | 97.9% lines, 95.0% branches | r22 whole sign-off run (also in CI) |
+| line and branch coverage | 90% | 97.9% lines, 95.0% branches | r22e whole sign-off run (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` (also in CI) |
-| size | about 50,000 instances | 48,872 cells at synthesis, 56,555 placed in the final layout | r22 whole sign-off run |
-| scan chains | 12, within 2% | 12 of 781-782 flops (0.13%), shift passes on the final netlist | r21b and r22, `make scan-shift` |
+| size | about 50,000 instances | 48,872 cells at synthesis, 57,041 placed in the final layout | r22e whole sign-off run |
+| scan chains | 12, within 2% | 12 of 781-782 flops (0.13%), shift passes on the final netlist | r21b, r22 and r22e, `make scan-shift` |
 | utilization at first placement | 53% | 43.1% (open, DR-9) | r20c |
-| utilization, routed | | 45.5% | r22 |
-| SLVT share | <= 28% of cells | 7.78% | r22, `make check-slvt` |
-| global route | no overflow | overflow 0, 18.1% of routing resources | r22 |
-| clock skew, clk_fab at SS | 30 ps | 100.7 ps (`flow/check_clocks.tcl`; 241 ps in r21b) | r22 |
-| clock port skew | <= 46.9 ps | met | r22 whole sign-off run |
-| clock slew at TT | <= 60 ps | 64.6 ps on 1 of 9,408 clock pins | r22 whole sign-off run |
-| routed setup slack at SS, func/mbist/capture | >= 0 | -67.9 ps (89 endpoints) | r22 whole sign-off run |
-| routed hold slack, func / shift | >= 0 | -3.8 ps / -28.6 ps (FF) | r22 whole sign-off run |
-| electrical slew | <= 320 ps | 11 pins over, worst 427.9 ps | r22 whole sign-off run |
-| router and DRC markers | 0 beyond stock | 0 and 0 | r22 whole sign-off run |
-| static IR drop | <= 2.4% at the workload | 1.54% (10.7 mV at 54.8 mW, estimate on the SRAM models) | r22 whole sign-off run |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks (one slew pin), electrical | r22 whole sign-off run |
+| utilization, routed | | 45.7% | r22e |
+| SLVT share | <= 28% of cells | 7.96% | r22e, `make check-slvt` |
+| global route | no overflow | overflow 0 | r22 and r22e |
+| clock skew, clk_fab at SS | 30 ps | 79.0 ps (`flow/check_clocks.tcl`; 241 ps in r21b) | r22e |
+| clock port skew | <= 46.9 ps | met | r22e whole sign-off run |
+| clock slew at TT | <= 60 ps | 63.2 ps on 6 of 9,408 clock pins | r22e whole sign-off run |
+| routed setup slack at SS, func/mbist/capture | >= 0 | -28.6 ps (23 endpoints) | r22e whole sign-off run |
+| routed hold slack, func / shift | >= 0 | +4.0 ps / -28.5 ps (FF) | r22e whole sign-off run |
+| electrical slew | <= 320 ps | met | r22e whole sign-off run |
+| router and DRC markers | 0 beyond stock | 0 and 0 | r22e whole sign-off run |
+| static IR drop | <= 2.4% at the workload | 1.54% (10.7 mV at 54.8 mW, estimate on the SRAM models) | r22e whole sign-off run |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open (setup, shift hold, 6 clock slew pins) | r22e whole sign-off run |
 
 ## Status
 
@@ -51,21 +51,26 @@ Closed: specification and interface specification (`doc/`), design review
 table, Murphi models of the messages and the bank pipeline (`make model`),
 Python reference model and its tests, full RTL, a twelve-run self-checking
 testbench that passes with 26 of 30 mutants caught, synthesis, floorplan and
-placement, scan insertion and stitching, clock trees, routing and the GDS of
-run r22, the shift simulation and the four-state reset check on the final
-netlist of r21b, allow lists and crossing entries that pass.
+placement, scan insertion and stitching, clock trees with split clock gates,
+routing and the GDS (runs r22 and r22e, the latter an ECO of the former), the
+shift simulation and the four-state reset check on the final netlists, allow
+lists and crossing entries that pass.
 
-Open: r22's whole sign-off run fails on setup (-67.9 ps at SS), hold (-3.8 ps
-in func, -28.6 ps in shift, both at FF), clock slew on one pin and electrical
-slew on 11 pins; every item is in `signoff/pending` with its figure and
-cause. The clk_fab skew is 100.7 ps against the project's 30 ps target.
-Utilization stays below the 53% target for the reason in DR-9. The design is
-not signed off.
+Open: r22e's whole sign-off run ends SIGNOFF FAIL with slack and clocks open:
+setup -28.6 ps at SS on 23 endpoints, shift-mode hold -28.5 ps at FF on 7
+crossing endpoints (the flow never timed them; `flow/flow_sdc.tcl` now makes
+it, not yet run), and clock slew over 60 ps at TT on 6 pins; the electrical
+check fails only on its stale pending row. Every open item is in
+`signoff/pending` with its figure and cause. The clk_fab skew is 79.0 ps
+against the project's 30 ps target. Utilization stays below the 53% target
+for the reason in DR-9. `make signoff` has not been run end to end from a
+clean checkout (r22 started from r20c's placement). The design is not signed
+off.
 
 ## RTL freeze
 
 The RTL is frozen as of commit `2f799a5`: `rtl/` has not changed since, and
-runs r20c, r21 and r22 were built from it. A later RTL change needs a reason
+runs r20c, r21, r22 and r22e were built from it. A later RTL change needs a reason
 from a report, a review or a failing test. Areas of the first placement (r20c,
 `flow/check_floorplan.py`): cells 7,620.8 um2 (49,199 cells), macros 7,820.4
 um2, core 36,209.7 um2 (die 37,324.8 um2); utilization 43.1% (cells, taps and
