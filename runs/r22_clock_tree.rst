@@ -299,3 +299,18 @@ targets met (``flow/check_floorplan.py``).
 .. image:: r22e_routing.png
 .. image:: r22e_clocks.png
 .. image:: r22e_congestion.png
+
+Second ECO (r22f)
+-----------------
+
+``make eco FLOW_VARIANT=r22f ECO_FROM=r22e FLOW_CORES=12``, the first run with ``flow/flow_sdc.tcl``: the ECO's
+timer now saw the shift-mode crossings (-28.5 ps) and repaired them with 7 hold buffers, sized up one more clock
+gate (81.4 ps of clock slew at SS) and left setup at +1.9 ps at extracted parasitics. Routed again (0 markers)
+its flow report read setup -47.4 ps at SS (the ``g_mt[3]`` gate enables) and hold +2.0 ps.
+
+``signoff run signoff/ssf.toml -D variant=r22f --out build/signoff/r22f`` (whole, not recorded): every hold item
+passes, shift included, but setup is -47.4 ps at SS on 18 endpoints, 6 pins are over the 320 ps slew limit
+(worst 358.6 ps), and clk_fab port skew fails (55.3 ps at SS against 46.9 ps, 30 of 2,864 port registers,
+``u_aw_ingress.ing_page[15]``). Routing the whole block again moves paths by tens of picoseconds either way, so
+r22e stays the reference run, its record in ``runs/signoff.csv``; r22f shows that the shift hold misses close
+once the flow times them.

@@ -17,3 +17,4 @@ r22g,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repa
 r22h,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 8 within 40 um; arrivals at the register clock pins with placement parasitics: clk_fab 318-417 ps; runs/r22_clock_tree.rst"
 r22,2026-12-25,"commit of this record (flow/icg_split.tcl, span 40 um; tree on the pins' nets; tck and clk_cfg balanced to clk_fab)",6_final (GDS),-67.9,-2073,-28.6 (shift FF); -3.8 (func FF),0,0,8509.9 cells + 7820.4 macros,56555,45.5,"REGIONS 20; r20c's placement; 163 clock gates split to 478; global route 0 overflow, 18.1%; detailed route 31 min on 12 threads, 0 markers; whole sign-off run SIGNOFF FAIL on slack (setup -67.9 ps SS, 89 endpoints; hold -3.8 ps func FF, -28.6 ps shift FF), clocks (slew 64.6 ps at TT on 1 pin), electrical (11 pins over 320 ps); port skew, port buffers, structure, crossings, mutants pass; power 54.8 mW, IR 1.54%; runs/r22_clock_tree.rst"
 r22e,2026-12-25,"commit of this record (flow/eco.tcl from r22, routed again from global route)",6_final (GDS),-28.6,-173,-28.5 (shift FF); +4.0 (func FF),0,0,8567.3 cells + 7820.4 macros,57041,45.7,"REGIONS 20; ECO of r22 at extracted parasitics: 6 clock gates sized up, 26 slew buffers, 55 hold buffers, 136 cells resized; global route 0 overflow; detailed route 41 min on 8 threads, 0 markers; whole sign-off run SIGNOFF FAIL: open slack (setup -28.6 ps SS on 23 endpoints; shift hold -28.5 ps FF on 7), open clocks (slew 63.2 ps at TT on 6 pins); electrical slew met; clk_fab skew 79.0 ps SS; SLVT 7.96%; power 54.8 mW, IR 1.54%; runs/r22_clock_tree.rst"
+r22f,2026-12-25,"commit of this record (flow/eco.tcl with flow/flow_sdc.tcl, from r22e)",6_final (GDS),-47.4,-370,+2.0 (flow); every sign-off hold item met,0,0,not measured,not measured,not measured,"REGIONS 20; second ECO, first with the stale crossing hold cuts removed: 7 hold buffers, 1 clock gate sized up; routed again, 0 markers; whole sign-off run (not recorded) SIGNOFF FAIL on slack (setup -47.4 ps SS, 18 endpoints), electrical (6 pins over 320 ps) and clocks (port skew 55.3 ps); all hold passes; r22e stays the reference; runs/r22_clock_tree.rst"
