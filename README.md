@@ -59,7 +59,7 @@ lists and crossing entries that pass.
 Open: r22e's whole sign-off run ends SIGNOFF FAIL with slack and clocks open:
 setup -28.6 ps at SS on 23 endpoints, shift-mode hold -28.5 ps at FF on 7
 crossing endpoints (the flow never timed them; `flow/flow_sdc.tcl` now makes
-it, not yet run), and clock slew over 60 ps at TT on 6 pins; the electrical
+it, and a second ECO, r22f, closed them but lost setup and port skew), and clock slew over 60 ps at TT on 6 pins; the electrical
 check's misses are gone (it failed only on its then stale pending row). Every open item is in
 `signoff/pending` with its figure and cause. The clk_fab skew is 79.0 ps
 against the project's 30 ps target. Utilization stays below the 53% target
