@@ -1,7 +1,7 @@
 Clock tree with split clock gates (r22)
 =======================================
 
-Runs r22a to r22h in ``runs.csv`` rebuild the clock tree on r20c's placed database (the ``3_place.odb`` of r21)
+Tree experiments t22a to t22h (called r22a to r22h in earlier records) in ``runs.csv`` rebuild the clock tree on r20c's placed database (the ``3_place.odb`` of r21)
 to find the cause of r21b's clock skew, and r22 takes the chosen tree to the GDS.
 
 Cause
@@ -65,40 +65,40 @@ pins with placement parasitics and the clock wires on M5 (``4_1_cts_tree.odb`` o
      - gate subtrees, no insertion delay
      - 296 to 528
      - 296 to 361
-   * - r22a
+   * - t22a
      - split gates, insertion delay (tree builder's default)
      - 289 to 377
      - 321 to 376
-   * - r22b
+   * - t22b
      - split gates, ``-no_insertion_delay``
      - 302 to 433
      - 302 to 357
-   * - r22c
-     - r22a with ``-balance_levels``
+   * - t22c
+     - t22a with ``-balance_levels``
      - 289 to 377
      - 321 to 376
-   * - r22d
-     - r22a with register clusters of 12 within 30 um
+   * - t22d
+     - t22a with register clusters of 12 within 30 um
      - 289 to 397
      - 330 to 397
-   * - r22e
-     - r22d with ``-balance_levels``
+   * - t22e
+     - t22d with ``-balance_levels``
      - 289 to 397
      - 330 to 397
-   * - r22f
-     - r22a with gate clusters of 2 within 30 um
+   * - t22f
+     - t22a with gate clusters of 2 within 30 um
      - 319 to 454
      - 319 to 374
-   * - r22g
-     - r22a with gate clusters within 50 um
+   * - t22g
+     - t22a with gate clusters within 50 um
      - 289 to 377
      - 321 to 376
-   * - r22h
-     - r22a with gate clusters of 8 within 40 um
+   * - t22h
+     - t22a with gate clusters of 8 within 40 um
      - 318 to 417
      - 325 to 379
 
-r22a's settings are kept. The spread falls from 232 ps to 88 ps at SS; at FF the same tree spreads 72 ps
+t22a's settings are kept. The spread falls from 232 ps to 88 ps at SS; at FF the same tree spreads 72 ps
 (164 to 236 ps). clk_cfg spreads 30 ps and tck 5 ps.
 
 tck and clk_cfg

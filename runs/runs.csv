@@ -1,20 +1,20 @@
 run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),cells,utilization (%),notes
-r16a,2026-12-24,e3860f0 with uncommitted RTL,3_place,-234.1,-44225,-10.5,not routed,not routed,7154 cells + 7820 macros,46436,41.8,"REGIONS 16; middle column 210 um, unit areas from register names only; no setup repair after placement; WNS and TNS are func = mbist = capture at SS, shift +4408; hold is FF with ideal clocks before any hold repair"
-r16b,2026-12-24,e3860f0 with uncommitted RTL,3_place,-105.9,-5180,-10.4,not routed,not routed,7254 cells + 7820 macros,47241,42.0,"REGIONS 16; unit areas by connectivity, columns at even density (middle 173 um); setup repair after placement; all 148 failing endpoints in u_walk; shift +4368; SLVT 9.3%"
-r16c,2026-12-24,e3860f0 with uncommitted RTL,3_place,-62.1,-287,-10.7,not routed,not routed,7177 cells + 7820 macros,46834,41.8,"REGIONS 16; same netlist and flow SDC as r16b; middle narrowed to 50% cell density (92.5 um), per-bank walk trackers counted with the banks; 17 failing endpoints, port wires into u_walk; shift +4409; SLVT 7.7%"
-r20a,2026-12-24,0153266 with uncommitted walk RTL,3_place,-2.4,-18,-10.2,not routed,not routed,7544 cells + 7820 macros,48949,42.8,"REGIONS 20; flow SDC holds resets inactive and counts test_mode from clk_cfg, so the flow's repair no longer stalls on reg_ack; 8 endpoints in u_aw_result; shift +4455; SLVT 6.8%"
+r16a,2026-12-24,e3860f0,3_place,-234.1,-44225,-10.5,not routed,not routed,7154 cells + 7820 macros,46436,41.8,"REGIONS 16; middle column 210 um, unit areas from register names only; no setup repair after placement; WNS and TNS are func = mbist = capture at SS, shift +4408; hold is FF with ideal clocks before any hold repair; RTL of the run not yet committed (first committed in de21e3f)"
+r16b,2026-12-24,e3860f0,3_place,-105.9,-5180,-10.4,not routed,not routed,7254 cells + 7820 macros,47241,42.0,"REGIONS 16; unit areas by connectivity, columns at even density (middle 173 um); setup repair after placement; all 148 failing endpoints in u_walk; shift +4368; SLVT 9.3%; RTL of the run not yet committed (first committed in de21e3f)"
+r16c,2026-12-24,e3860f0,3_place,-62.1,-287,-10.7,not routed,not routed,7177 cells + 7820 macros,46834,41.8,"REGIONS 16; same netlist and flow SDC as r16b; middle narrowed to 50% cell density (92.5 um), per-bank walk trackers counted with the banks; 17 failing endpoints, port wires into u_walk; shift +4409; SLVT 7.7%; RTL of the run not yet committed (first committed in de21e3f)"
+r20a,2026-12-24,0153266,3_place,-2.4,-18,-10.2,not routed,not routed,7544 cells + 7820 macros,48949,42.8,"REGIONS 20; flow SDC holds resets inactive and counts test_mode from clk_cfg, so the flow's repair no longer stalls on reg_ack; 8 endpoints in u_aw_result; shift +4455; SLVT 6.8%; walk RTL of the run not yet committed (committed in 97815ad)"
 r20b,2026-12-24,97815ad,3_place,0.4,0,-9.9,not routed,not routed,7529 cells + 7820 macros,48763,42.8,"REGIONS 20; RTL with the shorter walk level-1 address path; setup met in func, mbist and capture at SS, shift +4446; 12 chains of 770-771 flops, 4 lockup latches; SLVT 7.1%"
 r20c,2026-12-24,2f799a5,3_place,-2.3,-7,-11.5,0 (global route probe before the tree),not routed,7621 cells + 7820 macros,49199,43.1,"REGIONS 20; RTL with one bus register in each of the nine collars; func = mbist = capture at SS, shift +4450; 8 endpoints within 2.3 ps (u_regfile, u_walk, u_aw_missq); 12 chains of 781-782 flops, 6 lockup latches; SLVT 7.0%; early sign-off in runs/r20_placement.rst"
-r21a,2026-12-24,ad92c62 with the clock-tree settings,4_cts (stopped during repair),-63.2,not measured,-288.3 (before repair),not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree builder default: the 162 clock gates on a tree of their own about 200 ps ahead of the registers; setup before repair -328.5 ps, 496 failing endpoints, TNS -17,670 ps; repair stalled at -63 ps on ar_valid into the slot gates and was stopped; runs/r21_clock_route.rst"
-r21b,2026-12-24,ad92c62 with the clock-tree and routing settings,6_final (GDS),-35.1,-240,-62.3,0,0,8851 cells + 7820 macros,63128,46.5,"REGIONS 20; tree without insertion delay; sign-off figures with extracted parasitics: setup -35.1 ps at SS in func/mbist/capture (32 endpoints), hold -46.7 SS / -54.0 TT / -62.3 FF, shift hold -190.6 ps; router markers 0, drc 0 beyond stock rules; IR 1.52%; power 54.0 mW; clock skew clk_fab 241 ps, port skew 101.5 ps, clock slew 141 ps at TT; SLVT 6.86%; global route 0 overflow, M2 28.2%; SIGNOFF FAIL; runs/r21_clock_route.rst"
-r22a,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: split gates, insertion delay (kept); arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps at SS, ungated 321-376; clk_cfg 181-211, tck 117-122; runs/r22_clock_tree.rst"
-r22b,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: split gates, -no_insertion_delay; arrivals at the register clock pins with placement parasitics: clk_fab 302-433 ps at SS, ungated 302-357; runs/r22_clock_tree.rst"
-r22c,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with -balance_levels; arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps, no change; runs/r22_clock_tree.rst"
-r22d,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with register clusters of 12 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst"
-r22e,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22d with -balance_levels; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst"
-r22f,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 2 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 319-454 ps; runs/r22_clock_tree.rst"
-r22g,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters within 50 um; arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps, no change; runs/r22_clock_tree.rst"
-r22h,2026-12-25,baa9c49 with flow/icg_split.tcl,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 8 within 40 um; arrivals at the register clock pins with placement parasitics: clk_fab 318-417 ps; runs/r22_clock_tree.rst"
-r22,2026-12-25,"commit of this record (flow/icg_split.tcl, span 40 um; tree on the pins' nets; tck and clk_cfg balanced to clk_fab)",6_final (GDS),-67.9,-2073,-28.6 (shift FF); -3.8 (func FF),0,0,8509.9 cells + 7820.4 macros,56555,45.5,"REGIONS 20; r20c's placement; 163 clock gates split to 478; global route 0 overflow, 18.1%; detailed route 31 min on 12 threads, 0 markers; whole sign-off run SIGNOFF FAIL on slack (setup -67.9 ps SS, 89 endpoints; hold -3.8 ps func FF, -28.6 ps shift FF), clocks (slew 64.6 ps at TT on 1 pin), electrical (11 pins over 320 ps); port skew, port buffers, structure, crossings, mutants pass; power 54.8 mW, IR 1.54%; runs/r22_clock_tree.rst"
-r22e,2026-12-25,"commit of this record (flow/eco.tcl from r22, routed again from global route)",6_final (GDS),-28.6,-173,-28.5 (shift FF); +4.0 (func FF),0,0,8567.3 cells + 7820.4 macros,57041,45.7,"REGIONS 20; ECO of r22 at extracted parasitics: 6 clock gates sized up, 26 slew buffers, 55 hold buffers, 136 cells resized; global route 0 overflow; detailed route 41 min on 8 threads, 0 markers; whole sign-off run SIGNOFF FAIL: open slack (setup -28.6 ps SS on 23 endpoints; shift hold -28.5 ps FF on 7), open clocks (slew 63.2 ps at TT on 6 pins); electrical slew met; clk_fab skew 79.0 ps SS; SLVT 7.96%; power 54.8 mW, IR 1.54%; runs/r22_clock_tree.rst"
-r22f,2026-12-25,"commit of this record (flow/eco.tcl with flow/flow_sdc.tcl, from r22e)",6_final (GDS),-47.4,-370,+2.0 (flow); every sign-off hold item met,0,0,not measured,not measured,not measured,"REGIONS 20; second ECO, first with the stale crossing hold cuts removed: 7 hold buffers, 1 clock gate sized up; routed again, 0 markers; whole sign-off run (not recorded) SIGNOFF FAIL on slack (setup -47.4 ps SS, 18 endpoints), electrical (6 pins over 320 ps) and clocks (port skew 55.3 ps); all hold passes; r22e stays the reference; runs/r22_clock_tree.rst"
+r21a,2026-12-24,ad92c62,4_cts (stopped during repair),-63.2,not measured,-288.3 (before repair),not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree builder default: the 162 clock gates on a tree of their own about 200 ps ahead of the registers; setup before repair -328.5 ps, 496 failing endpoints, TNS -17,670 ps; repair stalled at -63 ps on ar_valid into the slot gates and was stopped; runs/r21_clock_route.rst; clock-tree settings of the run not yet committed (committed in 60db0be)"
+r21b,2026-12-24,ad92c62,6_final (GDS),-35.1,-240,-62.3,0,0,8851 cells + 7820 macros,63128,46.5,"REGIONS 20; tree without insertion delay; sign-off figures with extracted parasitics: setup -35.1 ps at SS in func/mbist/capture (32 endpoints), hold -46.7 SS / -54.0 TT / -62.3 FF, shift hold -190.6 ps; router markers 0, drc 0 beyond stock rules; IR 1.52%; power 54.0 mW; clock skew clk_fab 241 ps, port skew 101.5 ps, clock slew 141 ps at TT; SLVT 6.86%; global route 0 overflow, M2 28.2%; SIGNOFF FAIL; runs/r21_clock_route.rst; clock-tree and routing settings of the run not yet committed (committed in 60db0be)"
+t22a,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: split gates, insertion delay (kept); arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps at SS, ungated 321-376; clk_cfg 181-211, tck 117-122; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22a)"
+t22b,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: split gates, -no_insertion_delay; arrivals at the register clock pins with placement parasitics: clk_fab 302-433 ps at SS, ungated 302-357; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22b)"
+t22c,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with -balance_levels; arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps, no change; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22c)"
+t22d,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with register clusters of 12 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22d)"
+t22e,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22d with -balance_levels; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22e)"
+t22f,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 2 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 319-454 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22f)"
+t22g,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters within 50 um; arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps, no change; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22g)"
+t22h,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 8 within 40 um; arrivals at the register clock pins with placement parasitics: clk_fab 318-417 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22h)"
+r22,2026-12-25,5180da9,6_final (GDS),-67.9,-2073,-28.6 (shift FF); -3.8 (func FF),0,0,8509.9 cells + 7820.4 macros,56555,45.5,"REGIONS 20; r20c's placement; 163 clock gates split to 478; global route 0 overflow, 18.1%; detailed route 31 min on 12 threads, 0 markers; whole sign-off run SIGNOFF FAIL on slack (setup -67.9 ps SS, 89 endpoints; hold -3.8 ps func FF, -28.6 ps shift FF), clocks (slew 64.6 ps at TT on 1 pin), electrical (11 pins over 320 ps); port skew, port buffers, structure, crossings, mutants pass; power 54.8 mW, IR 1.54%; runs/r22_clock_tree.rst; flow/icg_split.tcl, span 40 um; tree on the pins' nets; tck and clk_cfg balanced to clk_fab"
+r22e,2026-12-25,da77208,6_final (GDS),-28.6,-173,-28.5 (shift FF); +4.0 (func FF),0,0,8567.3 cells + 7820.4 macros,57041,45.7,"REGIONS 20; ECO of r22 at extracted parasitics: 6 clock gates sized up, 26 slew buffers, 55 hold buffers, 136 cells resized; global route 0 overflow; detailed route 41 min on 8 threads, 0 markers; whole sign-off run SIGNOFF FAIL: open slack (setup -28.6 ps SS on 23 endpoints; shift hold -28.5 ps FF on 7), open clocks (slew 63.2 ps at TT on 6 pins); electrical slew met; clk_fab skew 79.0 ps SS; SLVT 7.96%; power 54.8 mW, IR 1.54%; runs/r22_clock_tree.rst; flow/eco.tcl from r22, routed again from global route"
+r22f,2026-12-25,19f1e7c,6_final (GDS),-47.4,-370,+2.0 (flow); every sign-off hold item met,0,0,not measured,not measured,not measured,"REGIONS 20; second ECO, first with the stale crossing hold cuts removed: 7 hold buffers, 1 clock gate sized up; routed again, 0 markers; whole sign-off run (not recorded) SIGNOFF FAIL on slack (setup -47.4 ps SS, 18 endpoints), electrical (6 pins over 320 ps) and clocks (port skew 55.3 ps); all hold passes; r22e stays the reference; runs/r22_clock_tree.rst; flow/eco.tcl with flow/flow_sdc.tcl, from r22e"
