@@ -182,3 +182,47 @@ their ``+test=`` argument.
      - The sync mark also covers requests parked with a fault code, so they
        leave before the sync completes.
      - message model (old rule ``FAULTED_UNMARKED``); ``sibling``
+   * - DR-22
+     - r22e misses setup at SS by 28.6 ps on 23 endpoints (-0.17 ns in all).
+       The worst path runs from ``u_regfile.read_addr_q[1]`` through the word
+       decode and the OR trees of the read multiplexer to
+       ``u_regfile.acc_rdata[15]``, 810 ps of logic in the 938 ps period.
+     - medium
+     - The register file reads in three clk_fab stages: the address, a
+       one-hot word select, then the data. ``acc_done`` and the internal
+       acknowledge rise one clk_fab cycle later, so ``reg_ack`` of a performed
+       access rises at the fifth clk_cfg edge (interface specification,
+       register port). We checked that ``reg_rdata`` and ``reg_err`` are still
+       loaded only as ``reg_ack`` rises, that the selects may run free because
+       ``read_addr_q`` holds between accesses, that a fab reset clears the new
+       stage with the others, and that status bits sampled one cycle later
+       break no rule of the specification.
+     - ``ecc`` (every register and region word read back, unmapped
+       addresses); ``resets``, ``reset_min`` and ``reset_edges`` (accesses
+       across each reset); the bench's check that ``reg_rdata`` moves only
+       with ``reg_ack``, and its acknowledge bound, now the fifth edge (a
+       one-stage acknowledge synchronizer passed the old fourth-edge bound and
+       survived as a mutant). The bench checks only that lower bound. Setup is
+       read in run r23e.
+   * - DR-23
+     - The four walk hand-over registers (``u_walk.g_mt[b]``) sit beside their
+       banks, about 200 um from the fill pick, and their clock gates took
+       ``mt_load[b]`` from the fill pick and the command compare. The r22 tree
+       clocks these gates about 85 ps ahead of their registers, and the flow's
+       report of r22f reads -47.4 ps at SS on the ``g_mt[3]`` gate enables.
+     - medium
+     - Each gate opens whenever its register is empty (``mt_valid_q[b]`` low,
+       a flop) instead of on ``mt_load[b]``. A load can only happen then. An
+       empty register's contents reach only ``mt_stale_q``, which the next
+       load rewrites, and the bank, which takes them only at an accept, so
+       every signal the bank acts on is unchanged cycle for cycle. The
+       registers now clock in every empty cycle, which costs clock power that
+       no run has measured yet, and the data paths from the fill pick into
+       them are as before.
+     - ``mixed``, ``sibling`` and ``ecc`` (fills, invalidates, injected
+       errors), whose figures equal those of the old walk unit. The RTL
+       assertion ``a_load_empty`` (no load while the register is full) holds
+       by construction here, since every term of ``mt_load[b]`` holds
+       ``!mt_valid_q[b]``; it fired in ``mixed`` (seed 2) on a copy whose
+       fill request had lost its bank-free term. It does not check use of the
+       contents while the register is empty. Setup is read in run r23e.

@@ -279,12 +279,21 @@ Register port (clk_cfg, east)
 
 The four phases are: ``reg_req`` rises; ``reg_ack`` rises; ``reg_req`` falls;
 ``reg_ack`` falls. A new request may rise at the edge after ``reg_ack`` is seen
-low. An access takes about eight clk_cfg cycles, and ``reg_ack`` of an access
-that is performed rises no sooner than the fourth clk_cfg edge after
-``reg_req`` rises: the edge that takes the request, two synchronizer edges for
-the acknowledge, and the edge that raises ``reg_ack``. ``reg_rdata`` and ``reg_err``
-change only at the clk_cfg edge where ``reg_ack`` rises, and hold their values
-until the next such edge; a cfg reset clears both to 0.
+low. An access takes about eight clk_cfg cycles.
+
+Inside clk_fab, a read or a write takes seven clk_fab edges from the internal
+request to the internal acknowledge: two synchronizer edges, the edge that
+starts the access, three register file edges (address, word select, data) and
+the edge that raises the acknowledge. At the specified periods, and with each
+crossing within one clk_fab period, the acknowledge reaches the clk_cfg
+synchronizer 5.6 to 8.5 ns after the clk_cfg edge that takes the request. It
+is therefore first sampled by the third clk_cfg edge, counting that edge as
+the first, and ``reg_ack`` of an access that is performed rises at the fifth:
+the edge that takes the request, one edge while clk_fab works, two
+synchronizer edges for the acknowledge, and the edge that raises ``reg_ack``.
+``reg_rdata`` and ``reg_err`` change only at the clk_cfg edge where ``reg_ack``
+rises, and hold their values until the next such edge; a cfg reset clears both
+to 0.
 
 TAP (tck, east)
 ---------------

@@ -465,10 +465,12 @@ request/acknowledge handshake on clk_cfg. Its front end holds the request's
 fields in clk_cfg flops, raises an internal request that is synchronized into
 clk_fab, and returns the read data when the synchronized acknowledge arrives.
 The fields are stable while the internal request is high, so only the request
-and acknowledge bits cross, each through two flops. A read returns two clk_fab
-cycles after the request is seen. A request that is already high when the fab
-side leaves reset is acknowledged with ``reg_err`` and not performed, so even a
-fab reset too short for clk_cfg to see neither hangs nor repeats an access.
+and acknowledge bits cross, each through two flops. A read returns three
+clk_fab cycles after the request is seen, since the register file registers
+the address, then a one-hot word select, then the data. A request that is
+already high when the fab side leaves reset is acknowledged with ``reg_err``
+and not performed, so even a fab reset too short for clk_cfg to see neither
+hangs nor repeats an access.
 
 A register write takes effect at one clk_fab edge. A region register write is
 seen by every request whose region compare (edge 0 to 1) comes after that

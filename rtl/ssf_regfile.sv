@@ -141,23 +141,36 @@ module ssf_regfile
   end
 
   // Read data
-  // The address is registered first and the word selected in the next
-  // cycle, since the region words make a wide multiplexer.
-  logic       read_q;
-  logic [9:0] read_addr_q;
-  logic [31:0] read_data;
-  logic [9:0]  region_offset;
-  logic [4:0]  region_index;
-  logic [1:0]  region_word;
-  logic        region_hit;
+  // A read takes three clk_fab edges: the address is registered, then
+  // decoded into one-hot word selects, then the selected word is ORed into
+  // acc_rdata. The decode and the OR tree over every word missed setup at SS
+  // in one cycle, so each has its own, and acc_done rises with the data.
+  localparam int CONTROL_WORDS = 8;
+
+  logic                                 read_q;
+  logic                                 select_q;
+  logic [9:0]                           read_addr_q;
+  logic [9:0]                           region_offset;
+  logic [4:0]                           region_index;
+  logic [1:0]                           region_word;
+  logic                                 region_hit;
+  logic [CONTROL_WORDS-1:0]             control_select;
+  logic [CONTROL_WORDS-1:0]             control_select_q;
+  logic [REGIONS-1:0][3:0]              region_select;
+  logic [REGIONS-1:0][3:0]              region_select_q;
+  logic [CONTROL_WORDS-1:0][31:0]       control_data;
+  logic [REGIONS-1:0][3:0][31:0]        region_data;
+  logic [31:0]                          read_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= 1'b0;
+      select_q <= 1'b0;
       acc_done <= 1'b0;
     end else begin
       read_q <= acc_valid;
-      acc_done <= read_q;
+      select_q <= read_q;
+      acc_done <= select_q;
     end
   end
 
@@ -167,37 +180,73 @@ module ssf_regfile
     end
   end
 
+  // Word decode
   always_comb begin
     region_offset = read_addr_q - A_REGION;
     region_index = region_offset[6:2];
     region_word = region_offset[1:0];
     region_hit = (read_addr_q >= A_REGION) && (region_offset < 10'(4 * REGIONS));
-    read_data = '0;
+    control_select = '0;
     case (read_addr_q)
-      A_ID: read_data = ID_VALUE;
-      A_CTRL: read_data = {31'd0, ctrl_en};
-      A_STATUS: read_data = {29'd0, bist_busy, cmd_busy, init_done};
-      A_STRTAB_LO: read_data = {strtab_base[19:0], 12'd0};
-      A_STRTAB_HI: read_data = {12'd0, strtab_base[39:20]};
-      A_WALK_ATTR: read_data = {24'd0, walk_cache, 1'b0, walk_prot};
-      A_ERR_INJECT: read_data = {28'd0, err_inject};
-      A_ECC_STATUS: read_data = {29'd0, ecc_status};
-      default: read_data = '0;
+      A_ID: control_select[0] = 1'b1;
+      A_CTRL: control_select[1] = 1'b1;
+      A_STATUS: control_select[2] = 1'b1;
+      A_STRTAB_LO: control_select[3] = 1'b1;
+      A_STRTAB_HI: control_select[4] = 1'b1;
+      A_WALK_ATTR: control_select[5] = 1'b1;
+      A_ERR_INJECT: control_select[6] = 1'b1;
+      A_ECC_STATUS: control_select[7] = 1'b1;
+      default: control_select = '0;
     endcase
+    region_select = '0;
     for (int r = 0; r < REGIONS; r++) begin
       if (region_hit && region_index == 5'(r)) begin
         case (region_word)
-          2'd0: read_data = {region_base[r][19:0], 11'd0, region_en[r]};
-          2'd1: read_data = {12'd0, region_base[r][39:20]};
-          2'd2: read_data = {region_limit[r][19:0], 12'd0};
-          default: read_data = {12'd0, region_limit[r][39:20]};
+          2'd0: region_select[r][0] = 1'b1;
+          2'd1: region_select[r][1] = 1'b1;
+          2'd2: region_select[r][2] = 1'b1;
+          default: region_select[r][3] = 1'b1;
         endcase
       end
     end
   end
 
+  // read_addr_q holds between accesses, so the selects need no enable
   always_ff @(posedge clk) begin
-    if (read_q) begin
+    control_select_q <= control_select;
+    region_select_q <= region_select;
+  end
+
+  // Word multiplexer
+  always_comb begin
+    control_data[0] = ID_VALUE;
+    control_data[1] = {31'd0, ctrl_en};
+    control_data[2] = {29'd0, bist_busy, cmd_busy, init_done};
+    control_data[3] = {strtab_base[19:0], 12'd0};
+    control_data[4] = {12'd0, strtab_base[39:20]};
+    control_data[5] = {24'd0, walk_cache, 1'b0, walk_prot};
+    control_data[6] = {28'd0, err_inject};
+    control_data[7] = {29'd0, ecc_status};
+    for (int r = 0; r < REGIONS; r++) begin
+      region_data[r][0] = {region_base[r][19:0], 11'd0, region_en[r]};
+      region_data[r][1] = {12'd0, region_base[r][39:20]};
+      region_data[r][2] = {region_limit[r][19:0], 12'd0};
+      region_data[r][3] = {12'd0, region_limit[r][39:20]};
+    end
+
+    read_data = '0;
+    for (int c = 0; c < CONTROL_WORDS; c++) begin
+      read_data = read_data | ({32{control_select_q[c]}} & control_data[c]);
+    end
+    for (int r = 0; r < REGIONS; r++) begin
+      for (int w = 0; w < 4; w++) begin
+        read_data = read_data | ({32{region_select_q[r][w]}} & region_data[r][w]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_q) begin
       acc_rdata <= read_data;
     end
   end

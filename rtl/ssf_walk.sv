@@ -718,12 +718,17 @@ module ssf_walk
 
   assign err_inject_taken = inj_taken_q;
 
+  // The hand-over register sits at its bank, far from the fill pick, so its
+  // gate opens whenever the register is empty instead of on mt_load. A load
+  // can only happen then. While mt_valid_q is low the contents are taken only
+  // by mt_stale_q, which the next load rewrites, and the bank reads them only
+  // at an accept.
   for (genvar b = 0; b < BANKS; b++) begin : g_mt
     logic mt_clk;
 
     ssf_clock_gate u_mt_gate (
       .clk     (clk),
-      .en      (mt_load[b]),
+      .en      (!mt_valid_q[b]),
       .scan_en (scan_en),
       .gclk    (mt_clk)
     );
@@ -769,6 +774,10 @@ module ssf_walk
     assign out_cmd_q[b] = out_cmd_r;
     assign out_owner_q[b] = out_owner_r;
   end
+
+  a_load_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    (mt_load & mt_valid_q) == '0)
+    else $error("hand-over register loaded while it holds an operation");
 
   // A fill whose tracker is marked while it waits here is withdrawn at once
   // and cleared at the next edge.

@@ -1327,10 +1327,10 @@ module ssf_tb;
     end
     reg_req = 1'b0;
     if (done) begin
-      // The edge that takes the request, two synchronizer edges for the acknowledge and the edge that raises
-      // reg_ack (interface specification, register port): no sooner than the fourth edge
-      if (!err && waited < 4) begin
-        fail($sformatf("reg_ack seen %0d clk_cfg edges after reg_req, sooner than the fourth", waited + 1));
+      // The edge that takes the request, one edge while clk_fab works, two synchronizer edges for the acknowledge
+      // and the edge that raises reg_ack (interface specification, register port): no sooner than the fifth edge
+      if (!err && waited < 5) begin
+        fail($sformatf("reg_ack seen %0d clk_cfg edges after reg_req, sooner than the fifth", waited + 1));
       end
       if (we && rdata != 32'h0) begin
         fail($sformatf("reg_rdata %08h on a write acknowledge", rdata));
