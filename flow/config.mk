@@ -51,6 +51,13 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SSF_FLOW_SDC = $(PROJECT_ROOT)/constraints/ssf_flow.sdc
+# Gate parts of 16 registers: parts of 20 behind ICGx4 and ICGx5 read up to 63.2 ps of clock slew at TT once routed
+# (r22e); at the tree stage, 187 clock pins read over 60 ps at SS against 1,646 with parts of 20 (t23c, t23b).
+# Leaves early against the 98th percentile of the leaf means get delay buffers: the clk_fab spread at SS fell from
+# 70.0 to 28.9 ps at the tree stage (r22's tree, t23c; 35.0 ps with the 90th, t23a)
+export SSF_ICG_MAX_SINKS = 16
+export SSF_BALANCE_PERCENTILE = 98
+export SSF_BALANCE_ROUNDS = 6
 
 # Routing: signals on M1 to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
@@ -62,8 +69,16 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_post.tcl
 
-# Repair and reports, margins in ps
-export SETUP_SLACK_MARGIN = 5
+# Repair guard bands by stage, in ps, from the drift between stages of r22 and r22e. Setup: the tree stage's
+# repair left +2.0 ps and the routed layout read -67.9 ps at extracted parasitics (r22), most of it on paths into
+# gated registers, which drifted up to 60 ps early once routed (flow/clock_balance.tcl now balances the leaves);
+# the ECO left -4.4 ps and routing the whole block again read -28.6 ps (r22e). Hold: +14.8 ps at the tree stage,
+# -3.8 ps routed (r22). The tree stage repairs setup to 30 ps, global route to 20 and the ECO, whose nets alone
+# are routed again, to 10; hold to 15 ps up to global route and 10 ps in the ECO.
+export SETUP_SLACK_MARGIN = 20
+export SSF_CTS_SETUP_MARGIN = 30
+export SSF_ECO_SETUP_MARGIN = 10
+export SSF_ECO_HOLD_MARGIN = 10
 # Detailed routing lengthened nets past the slew limit at 55 pins (r21b), so slew and capacitance are repaired
 # with 20% to spare
 export SLEW_MARGIN = 20

@@ -35,8 +35,14 @@ global_connect
 source $::env(PROJECT_ROOT)/flow/flow_sdc.tcl
 estimate_parasitics -placement
 
+# clk_fab leaves early against the latest get delay buffers (flow/clock_balance.tcl)
+if {![info exists ::env(SSF_LEAF_BALANCE)] || $::env(SSF_LEAF_BALANCE)} {
+  source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+  ssf_balance_leaves clk_fab
+}
+
 # tck and clk_cfg have small trees, clocked 120 and 190 ps after their pins, while clk_fab's registers are clocked
-# about 330 ps after theirs (r22a). In shift one scan clock drives all three pins, so the TAP and register-port
+# about 330 ps after theirs (t22a). In shift one scan clock drives all three pins, so the TAP and register-port
 # registers would launch 150 to 200 ps before the clk_fab registers that capture from them, and the TAP's outputs
 # would switch that much before the mean arrival that their output budget counts from. A chain of buffers at each
 # of the two pins brings its registers' mean arrival to clk_fab's, within half a buffer.
@@ -97,6 +103,7 @@ if {[info exists ::env(SSF_CTS_REPAIR)] && !$::env(SSF_CTS_REPAIR)} {
 # Repair at the slow and fast corners, then legalize
 # The hold buffers of a scan chain whose links join registers of different clock gates outnumber the stock limit
 # of 20% of the cells (RSZ-0060 at 11,065 buffers in the first try of r22)
+set ::env(SETUP_SLACK_MARGIN) $::env(SSF_CTS_SETUP_MARGIN)
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -1,11 +1,18 @@
-# ECO on the routed database: slew, capacitance, hold and setup repair at extracted parasitics, then routing again
+# ECO on the routed database: slew, capacitance, hold and setup repair at extracted parasitics, then routing of
+# the touched nets only
 #
 # Run by 'make eco' (flow/flow.mk) in the ORFS environment of a new variant, from the routed database of the variant
-# ECO_FROM. Detailed routing lengthens nets, and the flow repairs nothing after it: the slew misses and the last
-# setup and hold misses of a routed run are mended here at the parasitics extracted from its wires. The repaired
-# database then enters the flow again at global routing, written as the variant's 4_cts.odb with every signal wire
-# removed: incremental detailed routing in this session (only the touched nets) ended with two million markers and a
-# crash on r22 (r22e, first try), while the flow's own routing from guides had routed r22 clean.
+# ECO_FROM; it writes the variant's 5_2_route.odb, from which the flow's fill and final stages go on. Detailed
+# routing lengthens nets, and the flow repairs nothing after it, so the last slew, setup and hold misses of a routed
+# run are mended here at the parasitics extracted from its wires.
+#
+# The routed database keeps every net's guides. With the wires left in place, detailed_route routed every guided
+# net again over its own wires (r22e's first try: 858,859 markers, then a crash in checkConnectivity). With the
+# guides kept only on the touched nets, it stopped with DRT-1231 on a pin of an untouched net (g_bank[2] op_tag[2]
+# SE, r22e, 12 minutes in). Here every signal wire is removed, the untouched nets keep their own guides and the
+# touched ones get new guides from incremental global routing, so that the router follows the old routes and the
+# repair at extracted parasitics holds. Global routing the whole block again instead moved setup by 24 ps (r22 to
+# r22e), where the ECO had left -4.4 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -40,11 +47,37 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+# A net's pins with their places, to find the nets that the repair touched
+proc ssf_net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]@[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+set before_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before_nets [$net getName] [ssf_net_signature $net]
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  dict set before_guides [$net getName] $guides
+}
+
 remove_fillers
+global_route -start_incremental
 
 # Clock gates whose registers see more than SSF_ECO_GATE_SLEW ps of clock slew at SS take the next larger gate:
-# the sign-off limit is 60 ps at TT, and TT slews were 0.78 of SS ones on r22's clock pins (64.6 ps against 82.5)
-set gate_slew_limit [expr {[info exists ::env(SSF_ECO_GATE_SLEW)] ? $::env(SSF_ECO_GATE_SLEW) : 72.0}]
+# the sign-off limit is 60 ps at TT, and TT slews were 0.78 of SS ones on r22's clock pins (64.6 ps against 82.5).
+# At 72 ps (56 ps at TT) six parts still read 60.3 to 63.2 ps at TT once routed again (r22e), so 66 ps leaves about
+# 8 ps at TT for routing.
+set gate_slew_limit [expr {[info exists ::env(SSF_ECO_GATE_SLEW)] ? $::env(SSF_ECO_GATE_SLEW) : 66.0}]
 set bigger [dict create ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
   ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L \
   ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L]
@@ -78,9 +111,14 @@ puts "SSF ECO: $upsized clock gates sized up"
 
 # Repairs at both corners: slew and capacitance with the flow's margins, then hold, then setup
 set_dont_use $::env(DONT_USE_CELLS)
+# The guard bands are those of flow/config.mk's ECO stage, against the few ps that routing the touched nets moves.
+# repair_timing takes them in the library's unit (ps); r22e's ECO passed seconds and so repaired to zero margin.
+set setup_margin $::env(SSF_ECO_SETUP_MARGIN)
+set hold_margin $::env(SSF_ECO_HOLD_MARGIN)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}] -allow_setup_violations
-repair_timing -setup -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) * 1e-12}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move when legalized
 set locked {}
@@ -106,21 +144,63 @@ foreach inst $locked {
 check_placement -verbose
 puts "SSF ECO: $unlocked new or resized cells legalized"
 
-# Every signal wire goes; the flow routes the whole block again from global routing
+# Touched nets: pins changed or moved since the snapshot
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [ssf_net_signature $net]} {
+    $net setMark 1
+    incr touched
+  } else {
+    $net setMark 0
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Untouched nets get their own guides back, touched ones keep the new ones, and every signal wire goes
+set restored 0
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
+  if {![$net isMarked]} {
+    $net clearGuides
+    foreach guide [dict get $before_guides [$net getName]] {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+    incr restored
+  }
+  $net setMark 0
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unrouted
   }
 }
-puts "SSF ECO: wires of $unrouted nets removed"
+puts "SSF ECO: $touched touched nets with new guides, $restored with their own guides, wires of $unrouted nets removed"
 
-estimate_parasitics -placement
-ssf_report "after, at placement parasitics"
-orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
-orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+set_thread_count $::env(NUM_CORES)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+
+# Antennas as the flow's routing step repairs them
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "SSF ECO: the design has unrouted nets"
+}
+
+ssf_extract
+ssf_report "after, at extracted parasitics (no fill)"
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -49,7 +49,8 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/icg_split.tcl \
+    flow/clock_balance.tcl flow/flow_sdc.tcl
 	$(ORFS_BACK) do-cts
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
@@ -62,19 +63,17 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl flow
 	$(ORFS_BACK) do-finish do-gds
 
 # ECO on a routed run: FLOW_VARIANT starts from the routed database of ECO_FROM, is repaired at extracted
-# parasitics (flow/eco.tcl) and is routed again from global routing, then fill and GDS
+# parasitics and has only the touched nets routed again (flow/eco.tcl), then the flow's fill, final stage and GDS
 ECO_FROM ?=
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/ssf/$(ECO_FROM)
 .PHONY: eco
 eco:
 	test -n "$(ECO_FROM)" && test -f $(ECO_SOURCE)/5_route.odb
 	mkdir -p $(FLOW_RESULTS)
-	cp -p $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_* $(ECO_SOURCE)/3_* $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc \
-	  $(FLOW_RESULTS)/
-	$(ORFS_BACK) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=4_9_eco
-	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
-	$(ORFS_BACK) do-5_1_grt
-	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp -p $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_* $(ECO_SOURCE)/3_* $(ECO_SOURCE)/4_cts.* $(ECO_SOURCE)/5_1_grt.* \
+	  $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc $(FLOW_RESULTS)/
+	$(ORFS_BACK) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_BACK) do-finish do-gds
 
 # Pre-route timing of a stage database in every sign-off mode, slow corner for setup
@@ -113,3 +112,13 @@ check-floorplan: $(PLACED_ODB)
 	sh tests/check_floorplan_fails.sh $(PLACED_ODB)
 
 -include flow/signoff.mk
+
+# Clock tree figures of a stage database at one corner (arrival spread, clock slew, gate-enable slack)
+TREE_STAGE ?= 4_1_cts_tree
+TREE_CORNERS ?= WC TC
+.PHONY: tree-report
+tree-report:
+	for corner in $(TREE_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=flow/tree_report.tcl RUN_LOG_NAME_STEM=tree_$(TREE_STAGE)_$$corner \
+	    TREE_DB=$(FLOW_RESULTS)/$(TREE_STAGE).odb TREE_CORNER=$$corner || exit 1; \
+	done

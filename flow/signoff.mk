@@ -1,13 +1,31 @@
-# Sign-off from a clean checkout: the flow to GDS, the signoff command, then the project's own layout checks
+# Sign-off from a clean checkout: the flow to the routed database of FLOW_VARIANT, the ECO stage as the variant
+# $(FLOW_VARIANT)e with its GDS, the whole signoff run on it with its record, then the project's own checks on the
+# final layout and netlist
 
 SIGNOFF_OUT = build/signoff/full
+SIGNOFF_VARIANT = $(FLOW_VARIANT)e
+SIGNOFF_RESULTS = $(FLOW_WORK)/results/asap7/ssf/$(SIGNOFF_VARIANT)
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
-.PHONY: signoff layout-checks check-slvt check-clocks
-signoff: $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) layout-checks FLOW_VARIANT=$(FLOW_VARIANT) || status=1; exit $$status
+.PHONY: signoff signoff-run signoff-checks layout-checks check-slvt check-clocks
+signoff: $(FLOW_RESULTS)/5_route.odb
+	$(MAKE) eco FLOW_VARIANT=$(SIGNOFF_VARIANT) ECO_FROM=$(FLOW_VARIANT)
+	status=0; \
+	  $(MAKE) signoff-run FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	  $(MAKE) signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	  exit $$status
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --record --out $(SIGNOFF_OUT)
+
+# Layout checks, then on the final netlist the shift through the twelve chains, the four-state reset check and
+# March C- started and read out through the TAP pins
+signoff-checks:
+	status=0; \
+	  $(MAKE) layout-checks FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	  $(MAKE) scan-shift four-state tap-mbist DFT_DB=$(FINAL_ODB) || status=1; \
+	  exit $$status
 
 layout-checks: check-slvt check-clocks
 	openroad -python -exit flow/check_floorplan.py $(FINAL_ODB)

@@ -120,6 +120,10 @@ reason = "IEEE 1149.1 test reset: trst_n clears the TAP controller, the instruct
 [power]
 mode = "func"
 workload = "test=workload"
+# Power over the measured window only, which the workload run marks with FIGURE lines; averaged over the whole run,
+# reset and the idle tail would dilute it
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 # Bumps on the chip's 50 um grid at x = 25 + 50i um, in two rows 25 um above and below the core's mid-height,
 # VDD and VSS alternating along each row and between the rows. Each bump's 20 um pad is taken as an ideal
 # conductor onto every M9 strap of its rail beneath it, fed at five points 4 um apart along each such strap.
