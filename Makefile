@@ -11,6 +11,7 @@ all: place
 
 -include flow/flow.mk
 -include tests/dft.mk
+-include flow/views.mk
 
 # Sign-off groups that need only the sources
 bench:

@@ -5,7 +5,8 @@ DFT_DB ?=
 DFT_OUT ?= build/dft
 DFT_PYTHON ?= python3 -u
 
-.PHONY: scan-shift scan-shift-cut scan-shift-unstitched four-state four-state-cut four-state-rtl dft dft-cut
+.PHONY: scan-shift scan-shift-cut scan-shift-unstitched four-state four-state-cut four-state-rtl tap-mbist tap-mbist-fault
+.PHONY: dft dft-cut
 
 scan-shift:
 	$(DFT_PYTHON) tests/scan/scan_shift.py $(DFT_DB) --out $(DFT_OUT)/scan
@@ -46,6 +47,23 @@ four-state-cut:
 	grep -q 'in reset: tdo_en is x' $(DFT_OUT)/four_state_tap.log
 	grep -q '^FOUR-STATE FAIL' $(DFT_OUT)/four_state_tap.log
 
-dft: scan-shift four-state
+# March C- started and read through the TAP pins, with the sequence of the test procedures document
+DFT_TAP_OUT ?= build/dft_tap
+TAP_FAULTS ?= 'g_bank[0].u_bank.u_data_sram' 'g_bank[1].u_bank.u_data_sram' 'g_bank[2].u_bank.u_data_sram' \
+  'g_bank[3].u_bank.u_data_sram' 'g_bank[0].u_bank.u_tag_sram' 'g_bank[1].u_bank.u_tag_sram' \
+  'g_bank[2].u_bank.u_tag_sram' 'g_bank[3].u_bank.u_tag_sram' 'u_walk.u_cache_sram'
 
-dft-cut: scan-shift-cut scan-shift-unstitched four-state-cut
+tap-mbist:
+	$(DFT_PYTHON) tests/tap/tap_mbist.py $(DFT_DB) --out $(DFT_TAP_OUT)
+
+# One run for each faulted macro, each of which must read that macro alone as failing
+tap-mbist-fault:
+	mkdir -p $(DFT_TAP_OUT)
+	$(call expect_failure,$(DFT_PYTHON) tests/tap/tap_mbist.py $(DFT_DB) --fault $(TAP_FAULTS) --out $(DFT_TAP_OUT)/fault,$(DFT_TAP_OUT)/fault.log)
+	test $$(grep -c 'FAIL (fault planted)$$' $(DFT_TAP_OUT)/fault.log) -eq $(words $(TAP_FAULTS))
+	test $$(grep -cx '8 passed, 1 failed' $(DFT_TAP_OUT)/fault.log) -eq $(words $(TAP_FAULTS))
+	grep -qx 'TAP MBIST FAIL' $(DFT_TAP_OUT)/fault.log
+
+dft: scan-shift four-state tap-mbist
+
+dft-cut: scan-shift-cut scan-shift-unstitched four-state-cut tap-mbist-fault

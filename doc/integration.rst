@@ -1,0 +1,381 @@
+==================================================
+Stream security filter: integration notes
+==================================================
+
+``ssf`` is one flat hard block, 432.00 x 86.40 um, that sits between an I/O
+cluster's bridge on its north edge and the SMMU translation unit (TU) on its
+south edge. The chip carries four of them, one per I/O cluster. Requests
+enter on the north edge, leave on the south edge, walk reads and commands use
+the west edge toward the NoC router, and the register port, the TAP and the
+test control pins are on the east edge. These notes give what the chip level
+must provide at the block's pins. Every figure comes from run r22e, the
+reference layout, unless another run is named, and the layout of r22e is not
+signed off (see the last section).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - drives
+   * - clk_fab
+     - ``clk_fab`` (north, middle)
+     - 0.938 ns (1.066 GHz)
+     - everything but the two below
+   * - clk_cfg
+     - ``clk_cfg`` (east)
+     - 5 ns (200 MHz)
+     - register port front end
+   * - tck
+     - ``tck`` (east)
+     - 20 ns (50 MHz) at most
+     - TAP
+   * - scan_clk
+     - all three pins
+     - 10 ns (100 MHz)
+     - every flop, in scan shift only
+
+The three functional clocks are asynchronous to each other, and the block
+needs no phase relation between them. Every crossing goes through a two-flop
+synchronizer and is bounded inside the block to one clk_fab period. The
+block has no clock multiplexer, so in scan shift the chip's clock controller
+must drive one 100 MHz test clock onto all three clock pins. Shift timing
+treats the three pins as one clock that arrives at the same time, so skew
+between the pins at the chip comes off the shift hold margin. The lockup
+latches where a chain changes domain give half a test clock period for it,
+but the plain crossing paths timed in shift have no such margin.
+
+The clock trees are built inside the block. In r22e the mean insertion delay
+of clk_fab is 327.0 ps at SS, and the skew over its registers is 79.0 ps at
+SS and 57.6 ps at FF (the clock check of the layout, against the project's 30
+ps target, open). The skew of clk_cfg is 22.6 ps and that of tck 4.7 ps at
+SS. The port budgets below are counted from the mean clock arrival at the
+block's registers, so the chip's clock tree must deliver the ``clk_fab`` pin
+about 327 ps ahead of the clock of the I/O bridge and TU registers that it
+talks to. The skew of the
+port registers themselves is held within 46.9 ps (5% of the period), which
+r22e meets.
+
+Constraints are given for setup uncertainty of 28 ps and hold uncertainty of
+8 ps on every clock, 5% on-chip variation on cells and wires, and 10% on the
+fakeram macros, which have a typical view only.
+
+Resets
+======
+
+Each domain has its own active-low reset. ``rst_fab_n`` and ``rst_cfg_n``
+assert asynchronously and are released through a two-flop synchronizer in
+their own clock. ``trst_n`` clears the TAP controller, its instruction
+register and MBIST_CTRL directly, without a clock. No port completes a
+handshake while the logic behind it is in reset, even when the reset falls
+between clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - rule at the chip
+   * - ``rst_fab_n``
+     - 20 ns, with clk_fab and clk_cfg running
+     - may assert alone only after the I/O bridge has stopped issuing, the TU
+       has taken every accepted request and no walk read is outstanding, and
+       otherwise asserts together with the resets of the bridge, the TU and
+       the NoC port
+   * - ``rst_cfg_n``
+     - 20 ns, with clk_cfg and clk_fab running
+     - may assert alone at any time, and a register access in progress is
+       then abandoned (a write may or may not have been applied)
+   * - ``trst_n``
+     - 20 ns, no clock needed
+     - TMS must be held at 1 while ``trst_n`` rises
+
+The rule for ``rst_fab_n`` exists because a request that was accepted and not
+yet delivered is lost. On AW that would pair every later write's data with the
+wrong address in the TU, and a walk read still outstanding would answer a new
+walk with the same ID. After ``rst_fab_n`` rises the block sweeps its tag and
+walk cache macros for about 260 clk_fab cycles before ``ar_ready``, ``aw_ready``
+and ``cmd_ready`` rise. The four-state reset check on r22e's final netlist
+saw ``ar_ready`` and ``aw_ready`` rise 247.7 ns after the release. The bridge
+must therefore not expect ready sooner.
+
+In both scan modes ``test_mode`` takes each reset pin around its
+synchronizer, and the tester holds all three resets inactive. The test
+procedures give the pin settings of every test mode.
+
+Ports and budgets
+=================
+
+Each budget is the share of the clock period that the far end and the wire to
+it take, as an input or output delay against the clock named, with a minimum
+of 0. For example, a north input arrives up to 420 ps after clk_fab's edge, so
+the block has 938 - 420 - 28 = 490 ps, less its register's setup, to capture
+it. A north output must be valid 420 ps before the next edge, so the block
+has the same 490 ps from its own edge to deliver it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge
+     - clock
+     - budget, in and out
+     - far end
+   * - AR and AW ingress
+     - ``ar_*``, ``aw_*``
+     - north
+     - clk_fab
+     - 420 ps
+     - I/O bridge, adjacent
+   * - AR and AW results
+     - ``tu_ar_*``, ``tu_aw_*``
+     - south
+     - clk_fab
+     - 375 ps
+     - TU, adjacent
+   * - walk read manager (AXI4, 128-bit data, 3-bit ID)
+     - ``wlk_*``
+     - west
+     - clk_fab
+     - 470 ps
+     - NoC router, farther away
+   * - command input and sync completion
+     - ``cmd_*``
+     - west
+     - clk_fab
+     - 470 ps
+     - NoC router, farther away
+   * - register port
+     - ``reg_*``
+     - east
+     - clk_cfg
+     - 2.5 ns
+     - chip's register network (placement not given)
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - east
+     - tck
+     - 10 ns
+     - chip's TAP multiplexer
+   * - scan chains
+     - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - south
+     - clk_fab (scan_clk in shift)
+     - 469 ps (5 ns in shift)
+     - chip's scan routing
+   * - test control
+     - ``scan_en``, ``test_mode``
+     - east
+     - none
+     - static in each mode
+     - chip's test controller
+   * - resets
+     - ``rst_fab_n`` (north), ``rst_cfg_n``, ``trst_n`` (east)
+     - north, east
+     - none
+     - bounded to 0.938 ns inside the block
+     - chip's reset controller
+
+Inputs are taken as driven by ``BUFx2_ASAP7_75t_R`` and clock pins by
+``BUFx4_ASAP7_75t_R``. Outputs are loaded with 4 fF on the north and south
+edges and 10 fF on the west and east edges and on the scan outputs. In shift
+mode every port has half the test clock period, 5 ns, in and out.
+
+``tdo`` is launched on the rising edge of ``tck``. The chip's TAP multiplexer
+must retime it on the falling edge, as IEEE 1149.1 requires at the device pin,
+and use ``tdo_en`` (high in Shift-IR and Shift-DR) as its enable. The AW
+results leave in acceptance order and AR results in order per AXI ID, and a
+hit takes at most 8 cycles port to port. The interface specification gives
+the full protocol of every port.
+
+Pin order
+=========
+
+Pins are placed by ``flow/pin_order.cfg``. North and south pins sit above and
+below the middle column, between the data macros of banks 1 and 2, on M5.
+West and east pins run along the whole core height on M4. Each pattern takes
+the ports that it matches and that no earlier pattern took, in bus order, west
+to east on the north and south edges and south to north on the west and east
+edges. The table below is generated by ``doc/pin_table.py`` from the pin order
+file and run r22e's final DEF, which it also checks against each other.
+
+.. include:: pin_table.rst
+
+Layers and blockages
+====================
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry power only. Routing
+is limited to M2 through M7 and M1 holds the cell rails. Pins are 0.024 x
+0.192 um on M5 (north and south) and 0.192 x 0.024 um on M4 (west and east),
+at the die edge. The chip must treat M1 to M7 over the whole block as
+blocked apart from the pin shapes. M8 and M9 are the block's power mesh, so no
+chip signal can cross the block on any layer, and chip routing between the
+bridge and the TU goes around it or ends at its pins.
+
+.. list-table:: Power grid of the block
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width
+     - pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps, VDD and VSS in pairs
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - straps, VDD and VSS in pairs
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - mesh, VDD and VSS in pairs
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - horizontal mesh, VDD and VSS in pairs
+     - 1.6 um
+     - 10.8 um
+   * - M9
+     - vertical straps over the core height, the block's supply pins
+     - 1.6 um
+     - 10.0 um
+
+The M9 straps are the block's VDD and VSS pins in r22e's final DEF. VSS
+straps lie at x = 2.08 + 10k um and VDD straps at x = 7.08 + 10k um. The macros' own M4 supply bars are
+joined to the M5 straps that cross them.
+
+Power hook-up
+=============
+
+The block is placed on the chip's 50 um bump grid. Its bumps sit at x = 25 +
+50i um (i = 0 to 8) in two rows 25 um below and above the core's mid-height,
+at y = 18.2 and 68.2 um, VDD and VSS alternating along each row and between
+the rows. That gives nine VDD and nine VSS bumps. Each bump's 20 um pad lands
+on the two M9 straps of its rail beneath it. ``flow/bump_sources.py`` writes
+these feed points from the routed database into the power section of the
+sign-off configuration.
+
+The static IR drop is checked at the workload of the testbench (both ports
+hitting while walk fills stream), at the TT corner and its 0.70 V supply, with
+the macros at the requirements' figures for full clock (2.5 mW for each
+256x128, 1.5 mW for the 256x64 and 1.0 mW for each 256x34). In the r22e
+sign-off run, as an estimate that rests on the fakeram models:
+
+.. list-table:: Static IR drop, run r22e (estimate)
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - at 1.0 times the workload (54.8 mW)
+     - scaled to 1.25 times
+     - limit per rail
+   * - VDD
+     - 10.7 mV
+     - 1.54%
+     - 1.92%
+     - 3% at 1.25 times
+   * - VSS
+     - 10.3 mV
+     - 1.47%
+     - 1.84%
+     - 3% at 1.25 times
+
+The analysis takes each bump pad as an ideal source, so it covers only the
+block's own grid from the pads down. The drop in the bumps, the package and
+the chip's supply network adds to it, and the chip must hold that part within
+the rest of the per-rail budget, about 1.1% at 1.25 times the load if 3% is
+the whole budget. Static drop scales with current, which is why the sign-off
+limit stands at 2.4% at 1.0 times the load. Note that the testbench's workload
+reached 1,061 lookups per 1,000 cycles and 56 walk reads per 1,000 cycles in
+that run, below two lookups every cycle, so the load may be low for the
+requirement's case.
+
+Constraints by mode
+===================
+
+Sign-off closes four modes, each with its own SDC in ``constraints/``. The
+clocks, drivers, loads and budgets come from files that all four share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC
+     - clocks
+     - held by case analysis
+   * - function
+     - ``ssf_func.sdc``
+     - clk_fab, clk_cfg, tck
+     - ``test_mode`` 0, ``scan_en`` 0, BIST collar select 0
+   * - memory BIST
+     - ``ssf_mbist.sdc``
+     - clk_fab, clk_cfg, tck
+     - ``test_mode`` 0, ``scan_en`` 0, BIST collar select 1
+   * - scan capture
+     - ``ssf_capture.sdc``
+     - clk_fab, clk_cfg, tck, at speed
+     - ``test_mode`` 1, ``scan_en`` 0, resets inactive
+   * - scan shift
+     - ``ssf_shift.sdc``
+     - scan_clk on all three pins
+     - ``test_mode`` 1, ``scan_en`` 1, resets inactive
+
+In function, BIST and capture the four crossings (register request and
+acknowledge, BIST start and status) are bounded by ``set_max_delay 938
+-ignore_clock_latency`` with the hold check cut, since their clocks are
+unrelated and each synchronizer takes an early arrival. In function and BIST
+the three reset pins are bounded the same way with no hold check, because
+their assertion is asynchronous. Shift has no crossings, since one clock
+drives every flop. ``ssf_flow.sdc`` is used only by placement and repair,
+which give clk_cfg and tck whole multiples of clk_fab's period so that the
+crossings' hold is repaired as shift sees it. It is not meant for chip
+timing.
+
+Every timing figure of paths into or out of a macro rests on the fakeram
+models' typical view and is an estimate.
+
+What is open
+============
+
+The r22e layout is the hand-off database, and it is not signed off. Its whole
+sign-off run ended SIGNOFF FAIL with these items open, each listed with its
+figure in the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure in r22e
+     - what it means at the chip
+   * - setup at SS in function, BIST and capture
+     - -28.6 ps on 23 endpoints, worst inside the register file (estimate
+       where the path touches a macro)
+     - the block does not yet close 1.066 GHz at SS
+   * - hold at FF in shift
+     - -28.5 ps on 7 endpoints of the clk_cfg to clk_fab crossing
+     - shift at FF is not closed (run r22f closed it but lost setup and port
+       skew)
+   * - clock slew at TT
+     - 63.2 ps on 6 of 9,408 clock pins, against 60 ps
+     - inside the block only
+   * - clk_fab skew (project's own clock check)
+     - 79.0 ps at SS and 57.6 ps at FF, against 30 ps
+     - inside the block only, since the port register skew is met
+   * - die area goal
+     - 37,324.8 um2 against 30,450 um2
+     - the outline stays 432.00 x 86.40 um, because the 84 um tall data
+       macro sets the core height in a 5:1 outline (design review, DR-9)
+
+Utilization is 45.7% in r22e against the 53% starting target of the
+requirements, for the same reason. The MBIST procedure through the TAP and the
+shift through the twelve chains pass on r22e's final netlist (test procedures,
+sections MBIST test on the final netlist and Shift test on the final netlist).

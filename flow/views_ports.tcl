@@ -1,0 +1,45 @@
+# Worst setup and hold slack at every port of one netlist, for flow/views_check.py
+# Through the environment: VIEWS_LIBS, VIEWS_NETLIST, VIEWS_TOP, VIEWS_SPEF (may be empty), VIEWS_SDC,
+# VIEWS_REFERENCES (file of reference pins, may be empty), VIEWS_TABLE
+
+foreach lib $::env(VIEWS_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(VIEWS_NETLIST)
+link_design $::env(VIEWS_TOP)
+if {$::env(VIEWS_SPEF) ne ""} {
+  read_spef $::env(VIEWS_SPEF)
+}
+read_sdc $::env(VIEWS_SDC)
+
+set table [open $::env(VIEWS_TABLE) w]
+
+proc worst {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return none
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[get_property $port direction] eq "input"} {
+    set side -from
+  } else {
+    set side -to
+  }
+  puts $table [list port $name [worst $side $port -path_delay max] [worst $side $port -path_delay min]]
+}
+
+# Clock arrival at each reference pin of the port budgets, once the ports are timed
+if {$::env(VIEWS_REFERENCES) ne ""} {
+  set handle [open $::env(VIEWS_REFERENCES)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set pin [get_pins $name]
+    puts $table [list reference $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  close $handle
+}
+
+close $table

@@ -91,7 +91,9 @@ outside the macros. The outline stays as it is (design review, DR-9).
 | `make signoff FLOW_VARIANT=A` | the flow to the GDS, the whole sign-off run on it and the project's layout checks; outside CI, not yet run end to end from a clean checkout |
 | `make layout-checks`, `make check-clocks`, `make check-slvt` | clock skew and insertion delay per domain, SLVT share, floorplan, utilization, areas and chains of the final layout |
 | `make scan-shift`, `make four-state` (`DFT_DB=...`) | shift through the twelve chains, and the Icarus reset check, on a flow database (the newest placed one by default) |
+| `make tap-mbist`, `make tap-mbist-fault` (`DFT_DB=...`) | March C- started and read through the TAP pins of a netlist with the sequence of the test procedures, and the same with each macro faulted in turn |
 | `make record-images FLOW_VARIANT=A` | the finish stage's pictures of run A, scaled into `runs/` |
+| `make views FLOW_VARIANT=A`, `make views-check`, `make views-top` (each check with its `-fails` target) | the hand-off views of run A in `build/views/A/` (GDS, LEF, netlists, SPEF, SDC, Liberty), their check against the flat timing, and a top level that places and routes to the abstract (`doc/views.rst`) |
 
 Tools this project needs, all installed on the machine: the `signoff`
 command (the project's sign-off, which only a SIGNOFF PASS signs off),
@@ -111,6 +113,6 @@ every result and may be a link to a cache folder.
 | `constraints/` | SDC by mode: func, mbist, capture, shift, and the flow's own |
 | `flow/` | ORFS configuration, floorplan generator, pin order, power grid, scan scripts, checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `tests/` | model tests, scan shift and four-state checks, test inputs in `tests/cases/` |
+| `tests/` | model tests, scan shift, TAP and four-state checks, test inputs in `tests/cases/` |
 | `runs/` | table of runs and run records with pictures and report excerpts |
-| `doc/` | specification, interface specification, design review, protocol models |
+| `doc/` | specification, interface specification, design review, protocol models, test procedures, integration notes |
