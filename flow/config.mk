@@ -73,10 +73,11 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_post.tcl
 # repair left +2.0 ps and the routed layout read -67.9 ps at extracted parasitics (r22), most of it on paths into
 # gated registers, which drifted up to 60 ps early once routed (flow/clock_balance.tcl now balances the leaves);
 # the ECO left -4.4 ps and routing the whole block again read -28.6 ps (r22e). Hold: +14.8 ps at the tree stage,
-# -3.8 ps routed (r22). The tree stage repairs setup to 30 ps, global route to 20 and the ECO, whose nets alone
-# are routed again, to 10; hold to 15 ps up to global route and 10 ps in the ECO.
+# -3.8 ps routed (r22). The tree stage and global route repair setup to 20 ps and the ECO, which routes along the
+# old guides, to 10; hold to 15 ps up to global route and 10 ps in the ECO. At 30 ps the tree stage's repair ran
+# 2,800 rounds stuck 9.9 ps short of it on the walk unit's StreamID compares (first start of r23, stopped).
 export SETUP_SLACK_MARGIN = 20
-export SSF_CTS_SETUP_MARGIN = 30
+export SSF_CTS_SETUP_MARGIN = 20
 export SSF_ECO_SETUP_MARGIN = 10
 export SSF_ECO_HOLD_MARGIN = 10
 # Detailed routing lengthened nets past the slew limit at 55 pins (r21b), so slew and capacitance are repaired
