@@ -688,6 +688,22 @@ lockup latch there. ASAP7's scan flop has only QN, so chains invert. No chain
 ends on a synchronizer's first stage. Flops with an asynchronous clear (the
 reset synchronizers and the TAP flops listed above) are left off the chains.
 
+The testbench's power workload (``+test=workload``) gives the activity for the
+power and IR-drop sign-off. AR hits StreamIDs of banks 0 and 1 and AW hits
+those of banks 2 and 3, so the ports never meet on a bank and, with the TU
+always ready, each takes a request every clock. Walks come from one miss in
+every 24 AR requests, taken in turn from eight StreamIDs in each of 16 sets of
+banks 0 and 1 that no hit uses, all eight on one walk cache row. Nearly every
+miss therefore walks with two reads and ends in a fill. The two loads of the
+requirement cannot both be met at once, because a miss costs its own port many
+acceptances. Its replay keeps the port's ready low, and its credit stays held
+from acceptance until its result leaves, so the port falls below one request a
+clock while any miss is outstanding. Misses never go to AW, where every later
+request would park behind them. The run prints both rates over its 8,000-cycle
+window (lookups of both ports, walk reads and walk read beats, each per 1,000
+clk_fab cycles), and ``+workload_miss_every=N`` moves the balance between
+them. It fails when no walk read falls in the window.
+
 Unit interfaces
 ===============
 

@@ -498,6 +498,7 @@ module ssf_tb;
   int     ste_reads [longint];
   int     l1_reads [longint];
   int     walk_reads = 0;
+  int     walk_beats = 0;
 
   function automatic int ste_reads_of(logic [19:0] sid);
     longint key;
@@ -1140,6 +1141,7 @@ module ssf_tb;
 
     // Walk read data channel
     if (r_hs && rst_fab_n) begin
+      walk_beats++;
       if (stray_now) begin
         stray_now = 1'b0;
       end else begin

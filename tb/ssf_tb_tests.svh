@@ -190,51 +190,121 @@
     $display("%0d hits measured, %0d expected hits that walked", hit_latency_count, misclassified);
   endtask
 
-  // Power workload: both ports hit every clock while walk fills stream on AR
+  // Power workload: both ports hit every clock while misses on AR keep walks and fills going
+  bit workload_feed = 1'b0;
+  int workload_misses = 0;
+  int workload_miss_cycles = 0;
+
+  task automatic workload_ar_feed(logic [19:0] hot[$], logic [19:0] cold[$], int miss_every);
+    int sent;
+    int next_cold;
+    sent = 0;
+    next_cold = 0;
+    while (workload_feed) begin
+      while (src_q[0].size() < 2) begin
+        if (sent % miss_every == miss_every - 1) begin
+          src_q[0].push_back(make_request(1'b0, cold[next_cold], 6'd63));
+          next_cold = (next_cold + 1) % cold.size();
+          workload_misses++;
+        end else begin
+          src_q[0].push_back(make_request(1'b0, hot[$urandom_range(0, hot.size() - 1)], 6'($urandom_range(0, 31))));
+        end
+        sent++;
+      end
+      foreach (out_q[0][i]) begin
+        if (out_q[0][i].id == 6'd63) begin
+          workload_miss_cycles++;
+          break;
+        end
+      end
+      @(posedge clk_fab);
+    end
+  endtask
+
   task automatic test_workload();
-    longint start_count;
-    longint start_reads;
-    longint start_cycle;
-    real    start_ns;
-    int     window;
+    logic [19:0] pool_ar[$];
+    logic [19:0] pool_aw[$];
+    logic [19:0] cold_sets[$];
+    logic [19:0] pool_hot[$];
+    longint      start_count[2];
+    longint      start_reads;
+    longint      start_beats;
+    longint      start_cycle;
+    real         start_ns;
+    int          window;
+    int          miss_every;
+    int          span;
+    int          lookups;
+    int          reads;
+    int          beats;
     logic [19:0] sid;
     bring_up();
     tu_always_ready();
     mem_lat_min = 4;
     mem_lat_max = 10;
-    build_pool(pool_good, 256, K_GOOD, 1, -1);
+    if (!$value$plusargs("workload_miss_every=%d", miss_every)) begin
+      miss_every = 24;
+    end
+
+    // Hit streams on disjoint banks: AR on banks 0 and 1, AW on banks 2 and 3
+    build_pool(pool_ar, 64, K_GOOD, 1, 0);
+    build_pool(pool_ar, 64, K_GOOD, 1, 1);
+    build_pool(pool_aw, 64, K_GOOD, 1, 2);
+    build_pool(pool_aw, 64, K_GOOD, 1, 3);
+
+    // Misses: eight StreamIDs in each of 16 sets of banks 0 and 1 that no hit uses, all eight on one walk cache
+    // row with different walk cache tags. Taken in turn, nearly every one misses in the bank and in the walk cache,
+    // so each walks with two reads and ends in a fill.
     for (int s = 0; s < 16; s++) begin
-      sid = fresh_sid(1, -1);
-      for (int t = 0; t < 4; t++) begin
-        logic [19:0] other;
-        other = sid;
-        other[19:10] = 10'(t * 97 + s + 1);
-        sid_used[int'(other)] = 1'b1;
-        build_sid(other, random_outcome(K_GOOD));
-        pool_cold.push_back(other);
+      cold_sets.push_back(fresh_sid(1, s % 2));
+    end
+    for (int t = 0; t < 8; t++) begin
+      foreach (cold_sets[s]) begin
+        sid = cold_sets[s];
+        sid[19:16] = sid[19:16] + 4'(t);
+        sid_used[int'(sid)] = 1'b1;
+        build_sid(sid, random_outcome(K_GOOD));
+        pool_cold.push_back(sid);
       end
     end
-    warm(pool_good);
-    auto_pool[0] = pool_good;
-    auto_pool[1] = pool_good;
-    window = 8000;
-    start_auto(0, 1 << 30, 100, 32);
+    pool_hot = {pool_ar, pool_aw};
+    warm(pool_hot);
+
+    auto_pool[1] = pool_aw;
     start_auto(1, 1 << 30, 100, 32);
+    workload_feed = 1'b1;
+    fork
+      workload_ar_feed(pool_ar, pool_cold, miss_every);
+    join_none
     wait_cycles(50);
-    start_count = accepted[0] + accepted[1];
+
+    // Measurement window
+    window = 8000;
+    start_count[0] = accepted[0];
+    start_count[1] = accepted[1];
     start_reads = walk_reads;
+    start_beats = walk_beats;
     start_cycle = cycle;
     start_ns = $realtime;
-    for (int i = 0; i < window / 12; i++) begin
-      src_q[0].push_back(make_request(1'b0, pool_cold[$urandom_range(0, pool_cold.size() - 1)], 6'd63));
-      wait_cycles(12);
-    end
+    workload_misses = 0;
+    workload_miss_cycles = 0;
+    wait_cycles(window);
+    span = int'(cycle - start_cycle);
+    lookups = int'((accepted[0] + accepted[1] - start_count[0] - start_count[1]) * 1000 / span);
+    reads = int'((walk_reads - start_reads) * 1000 / span);
+    beats = int'((walk_beats - start_beats) * 1000 / span);
     $display("FIGURE workload_start_ns %0d", int'(start_ns));
     $display("FIGURE workload_end_ns %0d", int'($realtime));
-    $display("FIGURE cycles %0d", cycle - start_cycle);
-    $display("FIGURE workload_lookups_per_kcycle %0d", int'((accepted[0] + accepted[1] - start_count) * 1000 / (cycle - start_cycle)));
-    $display("FIGURE workload_walk_reads_per_kcycle %0d", int'((walk_reads - start_reads) * 1000 / (cycle - start_cycle)));
-    auto_left[0] = 0;
+    $display("FIGURE cycles %0d", span);
+    $display("FIGURE workload_lookups_per_kcycle %0d", lookups);
+    $display("FIGURE workload_walk_reads_per_kcycle %0d", reads);
+    $display("workload window of %0d clk_fab cycles: %0d lookups per 1,000 cycles (AR %0d, AW %0d), %0d walk reads (wlk_ar handshakes) and %0d walk beats (wlk_r) per 1,000 cycles, one miss in %0d AR requests (%0d misses, one outstanding in %0d%% of cycles)",
+             span, lookups, int'((accepted[0] - start_count[0]) * 1000 / span), int'((accepted[1] - start_count[1]) * 1000 / span),
+             reads, beats, miss_every, workload_misses, workload_miss_cycles * 100 / span);
+    if (walk_reads == start_reads) begin
+      fail("workload: no walk read in the measurement window");
+    end
+    workload_feed = 1'b0;
     auto_left[1] = 0;
     drain(20000, "workload");
   endtask
