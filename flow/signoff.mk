@@ -25,7 +25,14 @@ signoff-checks:
 	status=0; \
 	  $(MAKE) layout-checks FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	  $(MAKE) scan-shift four-state tap-mbist DFT_DB=$(FINAL_ODB) || status=1; \
+	  $(MAKE) ir-at-load || status=1; \
 	  exit $$status
+
+# Static drop at the requirement's load (both ports hitting every clock while walks stream, 1.25 times), derived
+# from the whole run's drop and instance powers
+.PHONY: ir-at-load
+ir-at-load:
+	python3 flow/ir_at_load.py $(SIGNOFF_OUT)
 
 layout-checks: check-slvt check-clocks
 	openroad -python -exit flow/check_floorplan.py $(FINAL_ODB)
@@ -45,3 +52,4 @@ layout-check-tests:
 	sh tests/check_slvt_fails.sh $(FINAL_ODB)
 	sh tests/check_clocks_fails.sh $(FLOW_VARIANT)
 	sh tests/check_routed_layers_fails.sh $(FINAL_ODB)
+	sh tests/ir_at_load_fails.sh $(SIGNOFF_OUT)
