@@ -19,15 +19,15 @@ load_design 5_route.odb 5_route.sdc
 source $::env(PROJECT_ROOT)/flow/flow_sdc.tcl
 
 # M8 and M9 carry only power; the extraction rules cover M1 to M9
-# Placement estimates go in first and the extracted SPEF over them. A net that the repair changes then gets a
-# placement estimate again; with the SPEF alone it got none (EST-0027), and a wire buffer that the repair put on a
-# 31 fF net looked fast and read 0.59 ns of slew once routed (r22i).
+# Nets that the repair adds or changes lose their extracted parasitics and are timed without wire (EST-0027);
+# estimating them while the rest keeps the SPEF stops the repair (EST-0104, inconsistent parasitics state, r22j).
+# Hence the hold cells are kept out of slew and setup repair below: a new wire buffer on a 31 fF net looked fast
+# as HB1xp67 and read 0.59 ns of slew once routed (r22i).
 proc ssf_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco_extracted.spef
   write_spef $spef
-  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -117,7 +117,6 @@ puts "SSF ECO: $upsized clock gates sized up"
 set_dont_use $::env(DONT_USE_CELLS)
 # The guard bands are those of flow/config.mk's ECO stage, against the few ps that routing along the old guides moves.
 # repair_timing takes them in the library's unit (ps); r22e's ECO passed seconds and so repaired to zero margin.
-# The hold cells serve hold repair only: repair_design chose HB1xp67 as a wire buffer in r22i.
 set setup_margin $::env(SSF_ECO_SETUP_MARGIN)
 set hold_margin $::env(SSF_ECO_HOLD_MARGIN)
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
@@ -132,7 +131,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 unset_dont_use $hold_cells
-ssf_report "after repair, extracted parasitics and placement estimates of the changed nets"
+ssf_report "after repair (changed nets without wire)"
 
 # Only new and resized cells move when legalized
 set locked {}
