@@ -53,9 +53,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts
     flow/clock_balance.tcl flow/flow_sdc.tcl
 	$(ORFS_BACK) do-cts
 
-# The global route's layer capacities (flow/fastroute.tcl) are given to that stage alone
+# The global route's layer capacities (flow/fastroute.tcl) are given to that stage alone, ahead of its routing: the
+# platform's FASTROUTE_TCL is read only at the floorplan
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl
-	$(ORFS_BACK) FASTROUTE_TCL=$(CURDIR)/flow/fastroute.tcl do-5_1_grt
+	$(ORFS_BACK) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/fastroute.tcl do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
