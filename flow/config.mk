@@ -74,11 +74,13 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_post.tcl
 # gated registers, which drifted up to 60 ps early once routed (flow/clock_balance.tcl now balances the leaves);
 # the ECO left -4.4 ps and routing the whole block again read -28.6 ps (r22e). Hold: +14.8 ps at the tree stage,
 # -3.8 ps routed (r22). The tree stage and global route repair setup to 20 ps and the ECO, which routes along the
-# old guides, to 10; hold to 15 ps up to global route and 10 ps in the ECO. At 30 ps the tree stage's repair ran
-# 2,800 rounds stuck 9.9 ps short of it on the walk unit's StreamID compares (first start of r23, stopped).
+# old guides, to 25; hold to 15 ps up to global route and 10 ps in the ECO. At 30 ps the tree stage's repair ran
+# 2,800 rounds stuck 9.9 ps short of it on the walk unit's StreamID compares (first start of r23, stopped). The
+# ECO's repair reached +10.1 ps setup and +10.0 ps hold on r22e's database and its routing read -6.9 and +3.4 ps
+# (r22j): the nets that it adds are timed without wire, so setup takes 25 ps there.
 export SETUP_SLACK_MARGIN = 20
 export SSF_CTS_SETUP_MARGIN = 20
-export SSF_ECO_SETUP_MARGIN = 10
+export SSF_ECO_SETUP_MARGIN = 25
 export SSF_ECO_HOLD_MARGIN = 10
 # Detailed routing lengthened nets past the slew limit at 55 pins (r21b), so slew and capacitance are repaired
 # with 20% to spare
