@@ -10,11 +10,16 @@ r21b,2026-12-24,ad92c62,6_final (GDS),-35.1,-240,-62.3,0,0,8851 cells + 7820 mac
 t22a,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: split gates, insertion delay (kept); arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps at SS, ungated 321-376; clk_cfg 181-211, tck 117-122; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22a)"
 t22b,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: split gates, -no_insertion_delay; arrivals at the register clock pins with placement parasitics: clk_fab 302-433 ps at SS, ungated 302-357; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22b)"
 t22c,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with -balance_levels; arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps, no change; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22c)"
-t22d,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with register clusters of 12 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22d)"
-t22e,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22d with -balance_levels; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22e)"
-t22f,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 2 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 319-454 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22f)"
+t22d,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,REGIONS 20; tree experiment from r21's placed database: r22a with register clusters of 12 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22d)
+t22e,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,REGIONS 20; tree experiment from r21's placed database: r22d with -balance_levels; arrivals at the register clock pins with placement parasitics: clk_fab 289-397 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22e)
+t22f,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 2 within 30 um; arrivals at the register clock pins with placement parasitics: clk_fab 319-454 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22f)
 t22g,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters within 50 um; arrivals at the register clock pins with placement parasitics: clk_fab 289-377 ps, no change; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22g)"
-t22h,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 8 within 40 um; arrivals at the register clock pins with placement parasitics: clk_fab 318-417 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22h)"
+t22h,2026-12-25,baa9c49,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,REGIONS 20; tree experiment from r21's placed database: r22a with gate clusters of 8 within 40 um; arrivals at the register clock pins with placement parasitics: clk_fab 318-417 ps; runs/r22_clock_tree.rst; flow/icg_split.tcl of the run not yet committed (first committed in 80e9ca7) (tree experiment; earlier records called it r22h)
 r22,2026-12-25,5180da9,6_final (GDS),-67.9,-2073,-28.6 (shift FF); -3.8 (func FF),0,0,8509.9 cells + 7820.4 macros,56555,45.5,"REGIONS 20; r20c's placement; 163 clock gates split to 478; global route 0 overflow, 18.1%; detailed route 31 min on 12 threads, 0 markers; whole sign-off run SIGNOFF FAIL on slack (setup -67.9 ps SS, 89 endpoints; hold -3.8 ps func FF, -28.6 ps shift FF), clocks (slew 64.6 ps at TT on 1 pin), electrical (11 pins over 320 ps); port skew, port buffers, structure, crossings, mutants pass; power 54.8 mW, IR 1.54%; runs/r22_clock_tree.rst; flow/icg_split.tcl, span 40 um; tree on the pins' nets; tck and clk_cfg balanced to clk_fab"
 r22e,2026-12-25,da77208,6_final (GDS),-28.6,-173,-28.5 (shift FF); +4.0 (func FF),0,0,8567.3 cells + 7820.4 macros,57041,45.7,"REGIONS 20; ECO of r22 at extracted parasitics: 6 clock gates sized up, 26 slew buffers, 55 hold buffers, 136 cells resized; global route 0 overflow; detailed route 41 min on 8 threads, 0 markers; whole sign-off run SIGNOFF FAIL: open slack (setup -28.6 ps SS on 23 endpoints; shift hold -28.5 ps FF on 7), open clocks (slew 63.2 ps at TT on 6 pins); electrical slew met; clk_fab skew 79.0 ps SS; SLVT 7.96%; power 54.8 mW, IR 1.54%; runs/r22_clock_tree.rst; flow/eco.tcl from r22, routed again from global route"
 r22f,2026-12-25,19f1e7c,6_final (GDS),-47.4,-370,+2.0 (flow); every sign-off hold item met,0,0,not measured,not measured,not measured,"REGIONS 20; second ECO, first with the stale crossing hold cuts removed: 7 hold buffers, 1 clock gate sized up; routed again, 0 markers; whole sign-off run (not recorded) SIGNOFF FAIL on slack (setup -47.4 ps SS, 18 endpoints), electrical (6 pins over 320 ps) and clocks (port skew 55.3 ps); all hold passes; r22e stays the reference; runs/r22_clock_tree.rst; flow/eco.tcl with flow/flow_sdc.tcl, from r22e"
+t23a,2026-12-25,b92489d,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment on r22's placed database (old RTL): leaves balanced by delay buffers to the 90th percentile of the leaf means (flow/clock_balance.tcl), 654 buffers; clk_fab spread at SS 70.0 to 35.0 ps, at TT 60.0 to 35.7 ps (placement parasitics, flow/tree_report.tcl); runs/r23_closure.rst"
+t23b,2026-12-25,b92489d,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment as t23a at the 98th percentile, 931 buffers; clk_fab spread 30.7 ps SS, 29.2 ps TT; 1,646 clock pins over 60 ps at SS; runs/r23_closure.rst"
+t23c,2026-12-25,b92489d,4_1_cts_tree (tree only; no repair),not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,"REGIONS 20; tree experiment as t23b with gate parts of 16 registers (kept), 1,201 buffers; clk_fab spread 28.9 ps SS, 27.4 ps TT; 187 clock pins over 60 ps at SS; runs/r23_closure.rst"
+r22i,2026-12-25,b92489d,6_final (GDS),-149.7,-706,"+2.7 (flow, FF)",0,0,not measured,not measured,not measured,"REGIONS 20; ECO of r22e's routed database (old RTL) with the guides kept and margins in ps: repair reached +10.1 ps setup, +10.0 ps hold; routed along the old guides, 0 markers; sign-off timing and clocks only (not recorded): setup -149.7 ps on an HB1xp67 wire buffer that the repair had added on a 31 fF net (0.59 ns slew), 14 slew pins over 320 ps; runs/r23_closure.rst"
+r22j,2026-12-25,0d15e1e,6_final (GDS),-6.9,-30,"+3.4 (flow, FF); every sign-off hold item met",0,0,not measured,not measured,not measured,"REGIONS 20; ECO of r22e's routed database as r22i with the hold cells kept out of slew and setup repair: 35 clock gates sized up, repair +10.1 ps setup and +10.0 ps hold, routed along the old guides, 0 markers; sign-off timing and clocks only (not recorded): setup -6.9 ps SS (8 endpoints, u_ar_missq.wr_sid to u_aw_missq.wr_sid), all hold met, clock slew 54.1 ps at TT, clk_fab port skew 38.5 ps, 22 slew pins at FF up to 0.329 ns; runs/r23_closure.rst"
