@@ -214,6 +214,8 @@ if {![design_is_routed]} {
   error "SSF ECO: the design has unrouted nets"
 }
 
+# The database is written ahead of the extraction: r23e and r22j, written after it, read 34,731 and thousands of
+# routing markers in sign-off (minimum area, corner spacing) where the router had left none
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 ssf_extract
 ssf_report "after, at extracted parasitics (no fill)"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

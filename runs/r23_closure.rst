@@ -151,3 +151,64 @@ floorplan, which the second try found): M6 capacity 607,017 to 690,350, overflow
 Tree stage (placement parasitics): 163 gates split to 753 parts of at most 16 registers; 1,021 leaves, 1,769
 delay buffers, clk_fab spread at SS 80.4 to 28.3 ps; setup after repair -8.5 ps (the repair stopped 28.5 ps
 short of its 20 ps guard band on an ingress slot gate enable), hold +13.2 ps with 6,220 hold buffers.
+
+Base route and ECO (flow's own figures at extracted parasitics): r23 read setup -25.3 ps and hold -12.1 ps; the
+ECO sized up 2 clock gates, resized 1,070 cells and added hold and slew buffers, and its repair reached +7.4 ps
+setup (short of its 25 ps band) and +10.1 ps hold; routed along r23's guides with 0 router markers, it read
+-44.8 ps and +3.5 ps.
+
+Whole sign-off run on r23e (``signoff run signoff/ssf.toml -D variant=r23e --record``): SIGNOFF FAIL, 22 checks
+passed; routing, drc, lvs and slack failed; goals open (the outline).
+
+.. list-table:: r23e against r22e, whole sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - r22e
+     - r23e
+   * - setup, SS, func/mbist/capture
+     - -28.6 ps, 23 endpoints
+     - -8.4 ps, 8 endpoints (``u_walk.g_tracker[0].sid_r[0]`` to ``u_walk.g_mt[3].entry_r[31]``)
+   * - output setup, SS
+     - met
+     - -35.5 ps, 30 endpoints (``tu_aw_ctx[1]``, behind the ECO's clone19387)
+   * - hold, worst mode and corner
+     - -28.5 ps (shift, FF)
+     - +3.5 ps (FF), every item met
+   * - clock slew at TT
+     - 63.2 ps, 6 pins over 60
+     - 49.1 ps
+   * - clk_fab port skew, SS
+     - met (46.9 ps limit)
+     - 25.6 ps
+   * - clk_fab skew, SS (project's check)
+     - 79.0 ps
+     - 75.7 ps
+   * - routing markers / deck
+     - 0 / 0
+     - 34,731 / V1.M2.EN.2 21,802, M3.S.6 2,311 and others; 16 wires missing from the GDS
+   * - power, IR drop (estimates)
+     - 54.8 mW, 1.54% (whole run)
+     - 63.2 mW, 1.79% (workload window only, heavier workload)
+   * - drop at 1.25 times the stated load (``flow/ir_at_load.py``)
+     - not derived
+     - 2.99% VDD, 2.73% VSS against 3%
+
+Project checks on r23e's final netlist: scan shift 12 passed; FOUR-STATE PASS; TAP MBIST PASS (9 of 9); SLVT
+8.70%; IR at load pass; ``flow/check_clocks.tcl`` MISS (clk_fab 75.7 ps at SS, 64.2 ps at FF), so the floorplan
+check of ``layout-checks`` did not run on the final database (it passed on the placed database in CI).
+
+The routing markers. The base route r23 passed the deck (``signoff run --only drc`` on its own GDS), and r22j,
+an ECO of r22e by the same script, read thousands of markers in the routing check as well, while the router had
+left none in both sessions. The ECO wrote its database after ``extract_parasitics``, unlike every other stage;
+``flow/eco.tcl`` now writes it first. Whether that is the whole cause was being probed when this record was
+written (r23's clean database extracted and written again, then the routing check), and the ECO has not been run
+again with the change.
+
+Still missing from closure: setup on paths through nets that the ECO adds (it times them without wire; drift
+from the repair to the routed result 52 ps here, 17 ps in r22j), the clk_fab skew once routed, the ECO's routing
+markers, and the outline goal.
+
+.. image:: r23e_routing.png
+.. image:: r23e_clocks.png
+.. image:: r23e_congestion.png

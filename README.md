@@ -9,41 +9,45 @@ a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
 ASAP7 at 1.066 GHz, with about 49,000 instances and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout, run r22e](runs/r22e_routing.png)
+![routed layout, run r23e](runs/r23e_routing.png)
 
-Routed layout of run r22e (the finish stage's picture): walk cache and banks 0
+Routed layout of run r23e (the finish stage's picture): walk cache and banks 0
 and 1 west, ingress, region check and results in the middle, banks 2 and 3
 east. Each bank is a tag macro (top) and a data macro (full height) across a
 logic channel.
 
 ## Targets and results
 
-Figures come from the runs named; the run records are in `runs/`, the sign-off
-figures of the last whole run in `runs/signoff.csv`. Figures that rest on the
-fakeram models (typical view only) are estimates.
+Figures come from run r23e, the ECO stage of the clean `make signoff` run r23
+(fresh clone of commit 2c7722d, with the later commits named in
+`runs/r23_closure.rst` fast-forwarded before the stages they touch), unless
+another run is named. The sign-off figures are in `runs/signoff.csv`. Figures
+that rest on the fakeram models (typical view only: timing through the macros,
+power, IR drop) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1750 | bench `test=hits` (`make bench`) |
-| longest hit, port to port | <= 8 cycles | 8 | bench `test=hits` |
-| MBIST cycles, March C- on all nine macros | < 20,000 | 2,629 | bench `test=bist` |
-| line and branch coverage | 90% | 97.9% lines, 95.0% branches | r22e whole sign-off run (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` (also in CI) |
-| size | about 50,000 instances | 48,872 cells at synthesis, 57,041 placed in the final layout | r22e whole sign-off run |
-| scan chains | 12, within 2% | 12 of 781-782 flops (0.13%), shift passes on the final netlist | r21b, r22 and r22e, `make scan-shift` |
-| utilization at first placement | 53% | 43.1% (open, DR-9) | r20c |
-| utilization, routed | | 45.7% | r22e |
-| SLVT share | <= 28% of cells | 7.96% | r22e, `make check-slvt` |
-| global route | no overflow | overflow 0 | r22 and r22e |
-| clock skew, clk_fab at SS | 30 ps | 79.0 ps (`flow/check_clocks.tcl`; 241 ps in r21b) | r22e |
-| clock port skew | <= 46.9 ps | met | r22e whole sign-off run |
-| clock slew at TT | <= 60 ps | 63.2 ps on 6 of 9,408 clock pins | r22e whole sign-off run |
-| routed setup slack at SS, func/mbist/capture | >= 0 | -28.6 ps (23 endpoints) | r22e whole sign-off run |
-| routed hold slack, func / shift | >= 0 | +4.0 ps / -28.5 ps (FF) | r22e whole sign-off run |
-| electrical slew | <= 320 ps | met | r22e whole sign-off run |
-| router and DRC markers | 0 beyond stock | 0 and 0 | r22e whole sign-off run |
-| static IR drop | <= 2.4% at the workload | 1.54% (10.7 mV at 54.8 mW, estimate on the SRAM models) | r22e whole sign-off run |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks open (setup, shift hold, 6 clock slew pins) | r22e whole sign-off run |
+| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r23e whole sign-off run, bench `test=hits` |
+| longest hit, port to port | <= 8 cycles | 8 | r23e, bench `test=hits` |
+| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r23e, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: 9 of 9 pass |
+| line and branch coverage | 90% | 98.2% lines, 95.2% branches | r23e (also in CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r23e (also in CI) |
+| size | about 50,000 instances | 43,962 cells without buffers and ties | r23e |
+| scan chains | 12, within 2% | 12 chains, shift passes on the final netlist | r23e, `make scan-shift` |
+| utilization at first placement | 53% | 43.0% (open, DR-9) | CI placement of commit 3ce35c1 |
+| outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r23e |
+| SLVT share | <= 28% of cells | 8.70% | r23e, `make check-slvt` |
+| global route | no overflow | 0 (after M6 kept a 15% reserve) | r23 |
+| clock skew, clk_fab at SS | 30 ps | 75.7 ps (28.3 ps at the tree stage; 79.0 ps in r22e) | r23e, `flow/check_clocks.tcl` |
+| clock port skew | <= 46.9 ps | 25.6 ps | r23e |
+| clock slew at TT | <= 60 ps | 49.1 ps | r23e |
+| routed setup slack at SS, func/mbist/capture | >= 0 | -8.4 ps (8 endpoints); outputs -35.5 ps (30 endpoints) | r23e |
+| routed hold slack, every mode | >= 0 | +3.5 ps (FF) | r23e |
+| electrical slew | <= 320 ps | met (301.7 ps at SS) | r23e |
+| routing and DRC markers | 0 beyond stock | 34,731 routing markers after the ECO (0 before it, r23 passed drc) | r23e |
+| static IR drop at the workload | <= 2.4% | 1.79% (12.5 mV at 63.2 mW, estimate) | r23e |
+| static IR drop at 1.25 times the stated load | <= 3% | 2.99% VDD, 2.73% VSS (derived, estimate) | r23e, `make ir-at-load` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, slack; goals open | r23e whole sign-off run |
 
 ## Status
 
@@ -51,31 +55,34 @@ Closed: specification and interface specification (`doc/`), design review
 table, Murphi models of the messages and the bank pipeline (`make model`),
 Python reference model and its tests, full RTL, a twelve-run self-checking
 testbench that passes with 26 of 30 mutants caught, synthesis, floorplan and
-placement, scan insertion and stitching, clock trees with split clock gates,
-routing and the GDS (runs r22 and r22e, the latter an ECO of the former), the
-shift simulation and the four-state reset check on the final netlists, allow
-lists and crossing entries that pass.
+placement, scan insertion and stitching, clock trees with split and balanced
+clock gates, routing, the ECO stage and the GDS, one `make signoff` from a
+fresh clone (r23, r23e), the shift simulation, the four-state reset check and
+MBIST through the TAP on the final netlist, the drop at the stated load, the
+hand-off views and their check (built from r22e so far), test procedures and
+integration notes.
 
-Open: r22e's whole sign-off run ends SIGNOFF FAIL with slack and clocks open:
-setup -28.6 ps at SS on 23 endpoints, shift-mode hold -28.5 ps at FF on 7
-crossing endpoints (the flow never timed them; `flow/flow_sdc.tcl` now makes
-it, and a second ECO, r22f, closed them but lost setup and port skew), and clock slew over 60 ps at TT on 6 pins; the electrical
-check's misses are gone (it failed only on its then stale pending row). Every open item is in
-`signoff/pending` with its figure and cause. The clk_fab skew is 79.0 ps
-against the project's 30 ps target. Utilization stays below the 53% target
-for the reason in DR-9. `make signoff` has not been run end to end from a
-clean checkout (r22 started from r20c's placement). The design is not signed
-off.
+Open, each in `signoff/pending` with its figure and cause: the ECO's routed
+database reads 34,731 routing markers and 16 wires missing from the GDS (the
+base route before it passed the deck; `flow/eco.tcl` now writes its database
+ahead of the extraction, which is the likely cause, not yet rerun), setup -8.4
+ps and output setup -35.5 ps at SS on paths through nets that the ECO added
+and timed without wire, the clk_fab skew of 75.7 ps against the project's 30
+ps, and the outline goal that the 84 um macro rules out in a 5:1 die. The
+design is not signed off.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `2f799a5`: `rtl/` has not changed since, and
-runs r20c, r21, r22 and r22e were built from it. A later RTL change needs a reason
-from a report, a review or a failing test. Areas of the first placement (r20c,
-`flow/check_floorplan.py`): cells 7,620.8 um2 (49,199 cells), macros 7,820.4
-um2, core 36,209.7 um2 (die 37,324.8 um2); utilization 43.1% (cells, taps and
-macros over the core) against the 53% starting target, 26.8% of the core
-outside the macros. The outline stays as it is (design review, DR-9).
+The RTL is frozen as of commit `2334584`: two reasoned changes after the freeze
+at `2f799a5` (design review, DR-22 and DR-23) split the register file's read
+into three stages and open the walk unit's hand-over gates from a flop, for the
+setup paths of r22e; each was read against the specification for hazards
+before the run. `rtl/` has not changed since, and r23 was built from it. A
+later RTL change needs a reason from a report, a review or a failing test.
+Areas of the first placement of the frozen RTL (r20c, `flow/check_floorplan.py`):
+cells 7,620.8 um2 (49,199 cells), macros 7,820.4 um2, core 36,209.7 um2 (die
+37,324.8 um2); utilization 43.1% against the 53% starting target. The outline
+stays as it is (design review, DR-9).
 
 ## Using it
 
@@ -87,8 +94,10 @@ outside the macros. The outline stays as it is (design review, DR-9).
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make cts route finish` | clock trees, global and detailed routing, fill and the GDS (`FLOW_VARIANT` names the run folder) |
-| `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`), then routing again and the GDS as run B |
-| `make signoff FLOW_VARIANT=A` | the flow to the GDS, the whole sign-off run on it and the project's layout checks; outside CI, not yet run end to end from a clean checkout |
+| `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`), routing along A's guides, fill and the GDS as run B |
+| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, the ECO stage as run Ae with its GDS, the whole sign-off run on Ae with its record, then the layout checks, shift, four-state and TAP MBIST on Ae's final netlist and the drop at the stated load (`flow/ir_at_load.py`); outside CI, about three hours on 8 threads |
+| `make tree-report FLOW_VARIANT=A` | clock arrival spread, clock slew and gate-enable slack of A's tree-stage database at SS and TT |
+| `make ir-at-load` | static drop at 1.25 times the stated load, derived from a whole sign-off run's drop and instance powers (`tests/ir_at_load_fails.sh` is its negative test) |
 | `make layout-checks`, `make check-clocks`, `make check-slvt` | clock skew and insertion delay per domain, SLVT share, floorplan, utilization, areas and chains of the final layout |
 | `make scan-shift`, `make four-state` (`DFT_DB=...`) | shift through the twelve chains, and the Icarus reset check, on a flow database (the newest placed one by default) |
 | `make tap-mbist`, `make tap-mbist-fault` (`DFT_DB=...`) | March C- started and read through the TAP pins of a netlist with the sequence of the test procedures, and the same with each macro faulted in turn |
