@@ -200,10 +200,11 @@ check of ``layout-checks`` did not run on the final database (it passed on the p
 
 The routing markers. The base route r23 passed the deck (``signoff run --only drc`` on its own GDS), and r22j,
 an ECO of r22e by the same script, read thousands of markers in the routing check as well, while the router had
-left none in both sessions. The ECO wrote its database after ``extract_parasitics``, unlike every other stage;
-``flow/eco.tcl`` now writes it first. Whether that is the whole cause was being probed when this record was
-written (r23's clean database extracted and written again, then the routing check), and the ECO has not been run
-again with the change.
+left none in both sessions. The ECO wrote its database after ``extract_parasitics``, unlike every other stage.
+Probe r23y: r23's clean routed database, read, extracted and written again, went from 6 of 6 routing items
+passed to 5 of 20 (corner spacing on M2 816 and on M3 5,109, the same classes and counts as r23e's 771 and
+5,193). Writing a routed database after the extraction alters its wires, so ``flow/eco.tcl`` now writes its
+database first. The ECO has not been run again with the change in this record.
 
 Still missing from closure: setup on paths through nets that the ECO adds (it times them without wire; drift
 from the repair to the routed result 52 ps here, 17 ps in r22j), the clk_fab skew once routed, the ECO's routing

@@ -24,4 +24,5 @@ t23c,2026-12-25,b92489d,4_1_cts_tree (tree only; no repair),not measured,not mea
 r22i,2026-12-25,b92489d,6_final (GDS),-149.7,-706,"+2.7 (flow, FF)",0,0,not measured,not measured,not measured,"REGIONS 20; ECO of r22e's routed database (old RTL) with the guides kept and margins in ps: repair reached +10.1 ps setup, +10.0 ps hold; routed along the old guides, 0 markers; sign-off timing and clocks only (not recorded): setup -149.7 ps on an HB1xp67 wire buffer that the repair had added on a 31 fF net (0.59 ns slew), 14 slew pins over 320 ps; runs/r23_closure.rst"
 r22j,2026-12-25,0d15e1e,6_final (GDS),-6.9,-30,"+3.4 (flow, FF); every sign-off hold item met",0,0,not measured,not measured,not measured,"REGIONS 20; ECO of r22e's routed database as r22i with the hold cells kept out of slew and setup repair: 35 clock gates sized up, repair +10.1 ps setup and +10.0 ps hold, routed along the old guides, 0 markers; sign-off timing and clocks only (not recorded): setup -6.9 ps SS (8 endpoints, u_ar_missq.wr_sid to u_aw_missq.wr_sid), all hold met, clock slew 54.1 ps at TT, clk_fab port skew 38.5 ps, 22 slew pins at FF up to 0.329 ns; runs/r23_closure.rst"
 r23,2026-12-25,2c7722d,5_route (routed; GDS made later for the drc probe),-25.3,-575,"-12.1 (flow, FF)",0,0 (drc check passed on its GDS),8841.7 cells + 7820.4 macros,not measured,46,"REGIONS 20; clean make signoff from a fresh clone of 2c7722d, later commits 0d15e1e, ac5b000, 0fd758d, 3ce35c1 fast-forwarded before the stages they touch; closure RTL (2334584); 163 gates split to 753 parts of 16, 1,769 leaf delay buffers, clk_fab spread 28.3 ps at SS at the tree stage; tree-stage setup -8.5 ps, hold +13.2 ps with 6,220 hold buffers; first global route overflow 4 on M6 over bank 2's data macro, 0 with M6 at a 15% reserve; detailed route 0 markers; figures at extracted parasitics from the ECO's first report; runs/r23_closure.rst"
-r23e,2026-12-25,3ce35c1,6_final (GDS),-8.4 (outputs -35.5),-670,"+3.5 (FF, every mode)",0,"34,731 routing markers; deck V1.M2.EN.2 21,802 and others",8841.7 cells + 7820.4 macros,43962 (without buffers and ties),46,"REGIONS 20; ECO stage of r23: 2 clock gates sized up, 1,070 cells resized, hold and slew buffers, repair +7.4 ps setup, +10.1 ps hold; routed along r23's guides, router 0 markers; whole sign-off run SIGNOFF FAIL (22 passed; routing, drc, lvs, slack failed; goals open): setup -8.4 ps SS on 8 endpoints, output setup -35.5 ps on 30, all hold met, electrical met, clock slew 49.1 ps TT, port skew 25.6 ps, power 63.2 mW, IR 1.79% (2.99% at 1.25 times the stated load, derived); clk_fab skew 75.7 ps SS; SLVT 8.70%; scan shift 12 passed, four-state pass, TAP MBIST 9 of 9; database written after the extraction (likely cause of the markers); runs/r23_closure.rst"
+r23e,2026-12-25,3ce35c1,6_final (GDS),-8.4 (outputs -35.5),-670,"+3.5 (FF, every mode)",0,"34,731 routing markers; deck V1.M2.EN.2 21,802 and others",8841.7 cells + 7820.4 macros,43962 (without buffers and ties),46,"REGIONS 20; ECO stage of r23: 2 clock gates sized up, 1,070 cells resized, hold and slew buffers, repair +7.4 ps setup, +10.1 ps hold; routed along r23's guides, router 0 markers; whole sign-off run SIGNOFF FAIL (22 passed; routing, drc, lvs, slack failed; goals open): setup -8.4 ps SS on 8 endpoints, output setup -35.5 ps on 30, all hold met, electrical met, clock slew 49.1 ps TT, port skew 25.6 ps, power 63.2 mW, IR 1.79% (2.99% at 1.25 times the stated load, derived); clk_fab skew 75.7 ps SS; SLVT 8.70%; scan shift 12 passed, four-state pass, TAP MBIST 9 of 9; database written after the extraction, the cause of the markers (probe r23y); runs/r23_closure.rst"
+r23y,2026-12-25,3ce35c1,probe of r23's 6_final.odb,not measured,not measured,not measured,not routed again,"routing check 5 of 20 items (corner spacing M2 816, M3 5,109)",not measured,not measured,not measured,"probe: r23's routed database, which passes the routing check (6 of 6), read, extracted with extract_parasitics and written again; the routing check then fails as r23e's does, so the ECO's markers come from writing its database after the extraction; runs/r23_closure.rst"

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "r22e"
+variant = "r23e"
 
 [files]
 synth = "build/flow/results/asap7/ssf/$variant/1_2_yosys.v"

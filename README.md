@@ -64,8 +64,9 @@ integration notes.
 
 Open, each in `signoff/pending` with its figure and cause: the ECO's routed
 database reads 34,731 routing markers and 16 wires missing from the GDS (the
-base route before it passed the deck; `flow/eco.tcl` now writes its database
-ahead of the extraction, which is the likely cause, not yet rerun), setup -8.4
+base route before it passed the deck; writing a routed database after
+`extract_parasitics` alters its wires, as a probe on the base route showed, and
+`flow/eco.tcl` now writes its database first, not yet rerun), setup -8.4
 ps and output setup -35.5 ps at SS on paths through nets that the ECO added
 and timed without wire, the clk_fab skew of 75.7 ps against the project's 30
 ps, and the outline goal that the 84 um macro rules out in a 5:1 die. The
