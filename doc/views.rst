@@ -177,6 +177,12 @@ wire, and the ``wlk_ar*`` registers sit away from the west edge. A chip-level
 run with these views must add the gaps above to those ports, or time them
 flat.
 
+Built again from run r23e (``make views FLOW_VARIANT=r23e`` and ``make
+views-check FLOW_VARIANT=r23e``), the check ends ``VIEWS CHECK FAIL`` with 4
+misses, all at outputs: func and capture, 19.7 ps at SS and 25.6 ps at FF on
+16 and 17 ports, worst at ``scan_out[0]``. The shift views pass there (3.6 ps
+at most), and inputs agree exactly.
+
 Two comparisons are not made, and the check prints both with their figures:
 
 * Hold at outputs. The model has only late clock-to-output arcs, so the
@@ -270,5 +276,6 @@ Not done
 * The Liberty views have no ``pg_pin`` groups and no power data.
 * The supply pins were not routed to in the top level, and no chip grid was
   placed over them.
-* The views have only been built from r22e. ``make views`` has not yet been
-  pointed at a newer run.
+* The figures in this document are r22e's unless r23e is named. r23e is not
+  signed off either, and its routed database carries the ECO's routing markers
+  (README), so neither build is a release.

@@ -59,7 +59,7 @@ placement, scan insertion and stitching, clock trees with split and balanced
 clock gates, routing, the ECO stage and the GDS, one `make signoff` from a
 fresh clone (r23, r23e), the shift simulation, the four-state reset check and
 MBIST through the TAP on the final netlist, the drop at the stated load, the
-hand-off views and their check (built from r22e so far), test procedures and
+hand-off views and their check (built from r22e and r23e; the check misses on output arcs), test procedures and
 integration notes.
 
 Open, each in `signoff/pending` with its figure and cause: the ECO's routed
