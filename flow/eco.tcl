@@ -124,9 +124,44 @@ set_dont_use $hold_cells
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_dont_use $hold_cells
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
+
+# Setup in rounds, each followed by a new extraction. The resizer drops the parasitics of every net whose cell it
+# changes and times that net without wire (EST-0027), so a resized path looks faster than it is: r23e's repair read
+# +7.4 ps and -44.8 ps once routed. Resizing and Vt swaps leave the wires in place, so extracting again gives those
+# nets their wire back and the next round repairs what the first one only seemed to fix. Gate cloning, pin swaps and
+# buffer removal are left out: their nets have no wire, or a wire that ends on another pin (r23e's six clones put 30
+# output ports 35.5 ps short). New buffers' nets stay without wire until routed.
+set setup_rounds [expr {[info exists ::env(SSF_ECO_SETUP_ROUNDS)] ? $::env(SSF_ECO_SETUP_ROUNDS) : 3}]
+set setup_target [expr {$setup_margin / 2.0}]
+source $::env(PROJECT_ROOT)/flow/eco_skew.tcl
+set previous ""
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+  set_dont_use $hold_cells
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  unset_dont_use $hold_cells
+  ssf_extract
+  ssf_report "setup round $round, extracted again (new nets without wire)"
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "SSF ECO: setup round %d worst slack %.1f ps at extracted parasitics" $round $worst]
+  if {$worst >= $setup_target} {
+    break
+  }
+  # Useful skew where sizing ends (flow/eco_skew.tcl)
+  set delayed [ssf_useful_skew $round]
+  puts "SSF ECO: useful skew round $round, $delayed clock gate parts delayed"
+  if {$delayed > 0} {
+    ssf_extract
+    ssf_report "useful skew round $round, extracted again (new nets without wire)"
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$worst >= $setup_target} {
+      break
+    }
+  } elseif {$previous ne "" && $worst < $previous + 1.0} {
+    puts "SSF ECO: setup round $round gained under 1 ps, rounds end"
+    break
+  }
+  set previous $worst
+}
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

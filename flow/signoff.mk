@@ -34,8 +34,13 @@ signoff-checks:
 ir-at-load:
 	python3 flow/ir_at_load.py $(SIGNOFF_OUT)
 
-layout-checks: check-slvt check-clocks
-	openroad -python -exit flow/check_floorplan.py $(FINAL_ODB)
+# Each check runs whatever the others give, and the target fails if any of them fails
+layout-checks:
+	status=0; \
+	  $(MAKE) check-slvt FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	  $(MAKE) check-clocks FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	  openroad -python -exit flow/check_floorplan.py $(FINAL_ODB) || status=1; \
+	  exit $$status
 
 check-slvt:
 	openroad -python -exit flow/check_slvt.py $(FINAL_ODB)
