@@ -128,16 +128,18 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 # Setup in rounds, each followed by a new extraction. The resizer drops the parasitics of every net whose cell it
 # changes and times that net without wire (EST-0027), so a resized path looks faster than it is: r23e's repair read
 # +7.4 ps and -44.8 ps once routed. Resizing and Vt swaps leave the wires in place, so extracting again gives those
-# nets their wire back and the next round repairs what the first one only seemed to fix. Gate cloning, pin swaps and
-# buffer removal are left out: their nets have no wire, or a wire that ends on another pin (r23e's six clones put 30
-# output ports 35.5 ps short). New buffers' nets stay without wire until routed.
+# nets their wire back and the next round repairs what the first one only seemed to fix. Gate cloning, buffering,
+# pin swaps and buffer removal are left out: their nets have no wire, or a wire that ends on another pin. r23e's six
+# clones put 30 output ports 35.5 ps short; r23f's nine load-splitting BUFx2 looked free and read 70 ps with 110 ps
+# of slew once routed (u_aw_ingress.ing_page, -7.9 ps after repair, -34.3 ps routed).
 set setup_rounds [expr {[info exists ::env(SSF_ECO_SETUP_ROUNDS)] ? $::env(SSF_ECO_SETUP_ROUNDS) : 3}]
 set setup_target [expr {$setup_margin / 2.0}]
 source $::env(PROJECT_ROOT)/flow/eco_skew.tcl
 set previous ""
 for {set round 1} {$round <= $setup_rounds} {incr round} {
   set_dont_use $hold_cells
-  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+    -skip_buffering
   unset_dont_use $hold_cells
   ssf_extract
   ssf_report "setup round $round, extracted again (new nets without wire)"
