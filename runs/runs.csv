@@ -26,3 +26,5 @@ r22j,2026-12-25,0d15e1e,6_final (GDS),-6.9,-30,"+3.4 (flow, FF); every sign-off 
 r23,2026-12-25,2c7722d,5_route (routed; GDS made later for the drc probe),-25.3,-575,"-12.1 (flow, FF)",0,0 (drc check passed on its GDS),8841.7 cells + 7820.4 macros,not measured,46,"REGIONS 20; clean make signoff from a fresh clone of 2c7722d, later commits 0d15e1e, ac5b000, 0fd758d, 3ce35c1 fast-forwarded before the stages they touch; closure RTL (2334584); 163 gates split to 753 parts of 16, 1,769 leaf delay buffers, clk_fab spread 28.3 ps at SS at the tree stage; tree-stage setup -8.5 ps, hold +13.2 ps with 6,220 hold buffers; first global route overflow 4 on M6 over bank 2's data macro, 0 with M6 at a 15% reserve; detailed route 0 markers; figures at extracted parasitics from the ECO's first report; runs/r23_closure.rst"
 r23e,2026-12-25,3ce35c1,6_final (GDS),-8.4 (outputs -35.5),-670,"+3.5 (FF, every mode)",0,"34,731 routing markers; deck V1.M2.EN.2 21,802 and others",8841.7 cells + 7820.4 macros,43962 (without buffers and ties),46,"REGIONS 20; ECO stage of r23: 2 clock gates sized up, 1,070 cells resized, hold and slew buffers, repair +7.4 ps setup, +10.1 ps hold; routed along r23's guides, router 0 markers; whole sign-off run SIGNOFF FAIL (22 passed; routing, drc, lvs, slack failed; goals open): setup -8.4 ps SS on 8 endpoints, output setup -35.5 ps on 30, all hold met, electrical met, clock slew 49.1 ps TT, port skew 25.6 ps, power 63.2 mW, IR 1.79% (2.99% at 1.25 times the stated load, derived); clk_fab skew 75.7 ps SS; SLVT 8.70%; scan shift 12 passed, four-state pass, TAP MBIST 9 of 9; database written after the extraction, the cause of the markers (probe r23y); runs/r23_closure.rst"
 r23y,2026-12-25,3ce35c1,probe of r23's 6_final.odb,not measured,not measured,not measured,not routed again,"routing check 5 of 20 items (corner spacing M2 816, M3 5,109)",not measured,not measured,not measured,"probe: r23's routed database, which passes the routing check (6 of 6), read, extracted with extract_parasitics and written again; the routing check then fails as r23e's does, so the ECO's markers come from writing its database after the extraction; runs/r23_closure.rst"
+r23f,2026-12-25,6737222,6_final (GDS),-43.5,-306,"+3.9 (FF, every mode)",0,"0 (routing 6 of 6 items, drc and lvs pass)",8842.1 cells + 7820.4 macros,not measured,46.4,"REGIONS 20; ECO of r23's routed database written before its extraction; setup repair in three rounds with a new extraction after each, no gate cloning, pin swaps or buffer removal (buffering still allowed): -7.9 ps after each round (sizing at its end on u_walk.g_mt[3]); 420 new or resized cells, 954 touched nets; sign-off --only layout,timing and --only decks (not recorded): setup -43.5 ps SS on 17 endpoints (aw_valid to u_aw_ingress.ing_page[0] through the repair's split buffers split19396 and split19395, 70 ps once routed), output setup met, hold met, clock slew 48.9 ps TT, port skew 40.5 ps, electrical met, power 63.2 mW, IR 1.79%; runs/r24_closure.rst"
+r23s,2026-12-25,6737222,probe of r23e's 6_final.odb,+12.0 at g_mt[3] (worst elsewhere unchanged),not measured,+1.7 (flow),not routed again,not routed again,not measured,not measured,not measured,"probe: the ECO's useful-skew step (flow/eco_skew.tcl) on r23e's final database at its own SPEF, not written back: 29 BUFx2 ahead of the parts of u_walk.g_mt[2].u_mt_gate and u_walk.g_mt[3].u_mt_gate; g_mt[3].entry_r[31] -8.4 to +7.6 ps before and +12.0 ps after a new extraction; worst hold +3.5 to +1.7 ps; runs/r24_closure.rst"
