@@ -1,16 +1,20 @@
-# Sign-off from a clean checkout: the flow to the routed database of FLOW_VARIANT, the ECO stage as the variant
-# $(FLOW_VARIANT)e with its GDS, the whole signoff run on it with its record, then the project's own checks on the
-# final layout and netlist
+# Sign-off from a clean checkout: the flow to the routed database of FLOW_VARIANT, two ECO passes as the variants
+# $(FLOW_VARIANT)e and $(FLOW_VARIANT)f with their GDS, the whole signoff run on the second with its record, then the
+# project's own checks on the final layout and netlist. The second pass repairs at the wires of the nets that the
+# first one added (its hold and delay buffers, timed without wire until routed): r24e's repair read +7.4 ps of
+# setup and the routed result -7.4 ps on three input-port paths behind one of its hold buffers.
 
 SIGNOFF_OUT = build/signoff/full
-SIGNOFF_VARIANT = $(FLOW_VARIANT)e
+ECO_FIRST = $(FLOW_VARIANT)e
+SIGNOFF_VARIANT = $(FLOW_VARIANT)f
 SIGNOFF_RESULTS = $(FLOW_WORK)/results/asap7/ssf/$(SIGNOFF_VARIANT)
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
 .PHONY: signoff signoff-run signoff-checks layout-checks check-slvt check-clocks
 signoff: $(FLOW_RESULTS)/5_route.odb
-	$(MAKE) eco FLOW_VARIANT=$(SIGNOFF_VARIANT) ECO_FROM=$(FLOW_VARIANT)
+	$(MAKE) eco FLOW_VARIANT=$(ECO_FIRST) ECO_FROM=$(FLOW_VARIANT)
+	$(MAKE) eco FLOW_VARIANT=$(SIGNOFF_VARIANT) ECO_FROM=$(ECO_FIRST)
 	status=0; \
 	  $(MAKE) signoff-run FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	  $(MAKE) signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
