@@ -2,16 +2,19 @@
 # sizing take a delay buffer ahead of their clock input, where the registers' launched paths and the hold of the
 # paths they capture leave room for it
 #
-# A gate qualifies when its registers' worst setup slack is under half the ECO's setup guard band, every path
-# that its registers launch has 60 ps, and every path that they capture has the hold guard band and 20 ps, for one
-# buffer's delay (about 22 ps at SS, 12 ps at FF). r23e's last setup misses were the walk's fill
+# A gate qualifies when the worst setup slack of its registers or its own enable is under half the ECO's setup
+# guard band, every path that its registers launch has 60 ps, and every path that they capture from outside the
+# gate keeps 2 ps of hold after one buffer's delay (about 22 ps at SS, 12 ps at FF). r23e's last setup misses were the walk's fill
 # data into the hand-over registers g_mt[3] (-8.4 ps), whose gate sat 22 ps early against the tracker that
 # launches them, while every path out of g_mt[3] had more than 200 ps (runs/r23_closure.rst). The buffer's own net
 # is a few microns long; the leaf net keeps its extracted wire up to the gate.
 
 set ::skew_cell [expr {[info exists ::env(SSF_ECO_SKEW_CELL)] ? $::env(SSF_ECO_SKEW_CELL) : "BUFx2_ASAP7_75t_L"}]
 set ::skew_launch_room 60.0
-set ::skew_hold_room [expr {$::env(SSF_ECO_HOLD_MARGIN) + 20.0}]
+# One buffer's delay at FF and 2 ps: the hold repair that follows gives back the hold guard band with delay cells,
+# and does not take setup below zero. With the guard band and 20 ps, r24e's u_aw_ingress.g_slot[7] gate (enable
+# -4.3 ps) was held back by 16.3 ps of hold from the input port aw_prot[0].
+set ::skew_hold_room 14.0
 set ::skew_setup_target [expr {$::env(SSF_ECO_SETUP_MARGIN) / 2.0}]
 proc ssf_pin_slack {pin property} {
   set pins [get_pins -quiet $pin]
@@ -65,9 +68,15 @@ proc ssf_useful_skew {round} {
     set own [dict create]
     set inputs {}
     foreach inst $parts {
+      # The gate's own enable is captured at its clock input too: r24e's last setup misses after sizing were the
+      # enables of u_aw_ingress.g_slot[7]'s parts (aw_valid to ENA, -4.3 ps)
       foreach pin {ENA SE} {
         if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
           lappend inputs "[$inst getName]/$pin"
+          set slack [ssf_pin_slack "[$inst getName]/$pin" slack_max]
+          if {$slack ne "" && ($capture eq "" || $slack < $capture)} {
+            set capture $slack
+          }
         }
       }
       foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
