@@ -71,3 +71,69 @@ of the same gate had 15 ps of hold; the parts now move together.
      - met
      - +3.9
      - 6 of 6 items
+
+Clean run r24 and its first ECO pass r24e
+-----------------------------------------
+
+``make signoff FLOW_VARIANT=r24 FLOW_CORES=8`` from a fresh clone of commit 6737222 with ``build/`` on an empty
+folder. Two later commits reached the clone by fast-forward before the ECO stage: a1a50af (``flow/eco.tcl``: the
+setup rounds size and swap Vt only) and 0cd8ac2 (records and the pending list). Synthesis, placement and the tree
+gave databases equal to r23's bit for bit (``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``); global and detailed
+routing differ from r23's, with no overflow and 0 router markers (detailed route 45 minutes on 8 threads).
+
+r24e, the ECO stage: setup round 1 resized 206 cells (62 up, 144 Vt) and read -7.6 ps at a new extraction, the
+useful skew step then delayed ``u_walk.g_mt[2].u_mt_gate`` and ``u_walk.g_mt[3].u_mt_gate`` (29 parts) and the
+extraction after it read +7.4 ps; round 2 gained nothing. With 169 + 19 hold buffers and 43 slew buffers the repair
+ended at +7.4 ps setup and +10.1 ps hold; routed along r24's guides with 0 markers, the ECO's own figure was +1.4 ps
+(in the routing session) and the whole sign-off run's -7.4 ps.
+
+Whole sign-off run on r24e (``signoff run signoff/ssf.toml -D variant=r24e --record``, from ``make signoff``):
+SIGNOFF FAIL, 25 checks passed; slack failed on setup alone; the outline goal open.
+
+.. list-table:: r24e against r23e, whole sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - r23e
+     - r24e
+   * - setup, SS, func/mbist/capture
+     - -8.4 ps, 8 endpoints
+     - -7.4 ps, 3 endpoints (``tu_ar_ready`` to ``u_ar_ingress.free_one_q`` behind the ECO's hold buffer
+       ``hold19263``, HB4xp67, 139 ps)
+   * - output setup, SS
+     - -35.5 ps, 30 endpoints
+     - met
+   * - hold, worst mode and corner
+     - +3.5 ps (FF)
+     - +3.5 ps (FF)
+   * - routing markers / deck / GDS wires
+     - 34,731 / V1.M2.EN.2 21,802 and others / 16 missing
+     - 0 / pass / pass
+   * - clock slew at TT; clk_fab port skew
+     - 49.1 ps; 25.6 ps
+     - 49.1 ps; 40.5 ps
+   * - clk_fab skew, SS / FF (project's check)
+     - 75.7 / 64.2 ps
+     - 75.1 / 64.1 ps
+   * - power, IR drop (estimates)
+     - 63.2 mW, 1.79%
+     - 63.2 mW, 1.79%; 2.99% VDD and 2.73% VSS at 1.25 times the stated load (derived)
+
+Project checks on r24e's final database and netlist: SLVT 8.75%; floorplan and scan targets met (the floorplan
+check now runs whatever the clock check gives); ``flow/check_clocks.tcl`` MISS (clk_fab 75.1 ps at SS, 64.1 ps at
+FF, against 30 ps); scan shift 12 passed (chains 788 to 789); FOUR-STATE PASS; TAP MBIST PASS (9 of 9, BIST_BUSY
+from cycle 52 to 2,627 after the START update); IR AT LOAD PASS.
+
+The three setup misses are input-port paths (``tu_ar_ready``, 375 ps budget) that the ECO's first hold repair
+lengthened with a hold buffer whose net it timed without wire. The flow's own constraints also read the port
+budgets against the tree's mean arrival as that session computes it, which put this path 9 ps better in the ECO's
+own report than in sign-off. A second ECO pass on r24e's routed database sees that buffer's wire: ``make signoff``
+now runs two passes, the second as run Xf.
+
+The second pass first ran with the useful skew rule of r24e: its sizing mended the input-port paths (-9.7 to
++0.7 ps at the new extraction) and stopped at -4.3 ps on the enables of ``u_aw_ingress.g_slot[7]``'s gate
+(``aw_valid`` to the parts' ENA, gate setup time 50 ps), which the rule did not count as a capture of the gate, and
+whose registers' hold from the input ports (16.3 ps) was under the rule's hold room. That pass was stopped before
+routing. The rule now counts a gate's own enable, and needs one buffer's FF delay and 2 ps of hold room, with the
+hold repair after it restoring the guard band; on r24e's database it then delayed five gates (51 parts) and the
+enables met.
