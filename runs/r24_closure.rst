@@ -130,8 +130,8 @@ budgets against the tree's mean arrival as that session computes it, which put t
 own report than in sign-off. A second ECO pass on r24e's routed database sees that buffer's wire: ``make signoff``
 now runs two passes, the second as run Xf.
 
-The second pass first ran with the useful skew rule of r24e: its sizing mended the input-port paths (-9.7 to
-+0.7 ps at the new extraction) and stopped at -4.3 ps on the enables of ``u_aw_ingress.g_slot[7]``'s gate
+The second pass first ran with the useful skew rule of r24e: its sizing mended the input-port paths (-9.7 ps at
+its first extraction) and stopped at -4.3 ps on the enables of ``u_aw_ingress.g_slot[7]``'s gate
 (``aw_valid`` to the parts' ENA, gate setup time 50 ps), which the rule did not count as a capture of the gate, and
 whose registers' hold from the input ports (16.3 ps) was under the rule's hold room. That pass was stopped before
 routing. The rule now counts a gate's own enable, and needs one buffer's FF delay and 2 ps of hold room, with the
