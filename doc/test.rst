@@ -7,7 +7,8 @@ the full clock and is started and read through the block's IEEE 1149.1 TAP on
 ``tck``. Scan covers the logic through twelve chains that a tester shifts at
 100 MHz and captures at speed on the functional clocks. The MBIST procedure
 and the scan shift were run as tests on the final gate-level netlist of run
-r22e, and the outputs quoted here come from those runs. Scan capture has not
+r24e by ``make signoff``, and the outputs quoted here come from those runs,
+unless run r22e is named. Scan capture has not
 been simulated.
 
 TAP
@@ -183,7 +184,7 @@ every FAIL bit is 0. If DONE is still 0, step 7 is repeated from Run-Test/Idle
 The whole sequence is 220 ``tck`` cycles, 4.40 us at 50 MHz. A run itself
 takes about 2,600 clk_fab cycles: 2,560 for ten operations on each of 256
 rows, a few for the start synchronizer and the collar pipeline, and the wait
-for the macros to be granted. On r22e's netlist BUSY fell at most 2,621
+for the macros to be granted. On r24e's netlist BUSY fell at most 2,627
 clk_fab cycles after the START update (test below), so step 7 came about 870
 cycles after the end. The grant comes once the bank pipelines are empty, and
 a command in progress is finished first, so the 150 cycles of step 5 (3,198
@@ -204,19 +205,19 @@ table and ``tdo_en`` in every cycle are checked. Beside the TAP the test reads
 STATUS over the register port to time BIST_BUSY in clk_fab cycles. A register
 read takes about 45 clk_fab cycles, so the edges are known to that accuracy.
 
-On run r22e's final netlist (``make tap-mbist
-DFT_DB=build/flow/results/asap7/ssf/r22e/6_final.v``):
+On run r24e's final database (``make tap-mbist
+DFT_DB=build/flow/results/asap7/ssf/r24e/6_final.odb``, run by ``make signoff``):
 
 .. code-block:: text
 
    sequence: 9 steps, 220 tck cycles, from the table 'MBIST sequence at the TAP pins' of test.rst
-   source: build/flow/results/asap7/ssf/r22e/6_final.v
+   source: build/flow/results/asap7/ssf/r24e/6_final.odb
    tdo_en: matches the state model (high in the 26 Shift-IR and Shift-DR rows)
    TDO outside MBIST_STATUS: 0 of 15 documented bits differ
    MBIST_STATUS (step 7, first bit first): BUSY 0, DONE 1, FAIL[0:8] 000000000 (documented for a pass: 01000000000)
    timing: 220 tck cycles, 4.40 us at 50 MHz; START written at tck row 27 (0.54 us)
-   STATUS.BIST_BUSY high from clk_fab cycle 41 to 2621 after the START update (2.46 us; one register read takes about 45 clk_fab cycles)
-   status read 164 tck cycles after the START update, about 876 clk_fab cycles after BIST_BUSY fell
+   STATUS.BIST_BUSY high from clk_fab cycle 52 to 2627 after the START update (2.46 us; one register read takes about 45 clk_fab cycles)
+   status read 164 tck cycles after the START update, about 870 clk_fab cycles after BIST_BUSY fell
    macro 0 g_bank[0].u_bank.u_data_sram (fakeram_256x128): PASS
    macro 1 g_bank[1].u_bank.u_data_sram (fakeram_256x128): PASS
    macro 2 g_bank[2].u_bank.u_data_sram (fakeram_256x128): PASS
@@ -233,7 +234,7 @@ DFT_DB=build/flow/results/asap7/ssf/r22e/6_final.v``):
 time with bit 0 of every word read from one macro's model stuck at 0 from the
 START update on, as the testbench's ``bist_fault`` run does on the RTL. Each
 run must read that macro alone as failing, and the target passes only when the
-test itself fails in all nine. On r22e every faulted macro showed up in its own
+test itself fails in all nine. On r22e's netlist every faulted macro showed up in its own
 FAIL bit (extract of the status lines):
 
 .. code-block:: text
@@ -273,7 +274,7 @@ The block has full scan with clock gating. Every positive-edge flop with a
 synchronous reset or none is an ASAP7 scan flop (SDFH), and every clock gate
 is an ICG whose test enable is ``scan_en``. The nine macros are not scanned and are covered by
 MBIST. Flops with an asynchronous clear are left off the chains, because no
-ASAP7 scan flop has one. In r22e these are 25 flops: the two stages of each of
+ASAP7 scan flop has one. In r24e these are 25 flops: the two stages of each of
 the fab and cfg reset synchronizers, and the TAP controller (16 state flops),
 its instruction register (4) and START.
 
@@ -323,7 +324,7 @@ adds half a cycle of hold and no shift cycle. ASAP7's scan flop has only a QN
 output, so each stage inverts, and ``scan_out`` is ``scan_in`` delayed by the
 chain length and inverted when that length is odd.
 
-.. list-table:: Chains of run r22e
+.. list-table:: Chains of run r24e
    :header-rows: 1
 
    * - chain
@@ -332,67 +333,67 @@ chain length and inverted when that length is odd.
      - clock domains
      - lockup latches
    * - 0
-     - 781
-     - inverted
+     - 788
+     - true
      - clk_fab
      - none
    * - 1
-     - 781
+     - 789
      - inverted
      - clk_fab
      - none
    * - 2
-     - 782
-     - true
+     - 789
+     - inverted
      - clk_fab
      - none
    * - 3
-     - 781
+     - 789
      - inverted
      - clk_fab
      - none
    * - 4
-     - 782
-     - true
+     - 789
+     - inverted
      - clk_fab
      - none
    * - 5
-     - 781
+     - 789
      - inverted
      - clk_fab
      - none
    * - 6
-     - 781
-     - inverted
-     - clk_fab
-     - none
-   * - 7
-     - 782
+     - 788
      - true
      - clk_fab
      - none
+   * - 7
+     - 789
+     - inverted
+     - clk_fab
+     - none
    * - 8
-     - 781
+     - 789
      - inverted
      - clk_fab
      - none
    * - 9
-     - 782
-     - true
+     - 789
+     - inverted
      - clk_fab
      - none
    * - 10
-     - 781
+     - 789
      - inverted
      - clk_fab, clk_cfg
      - ``scan_lockup_10_0`` clk_fab to clk_cfg, ``scan_lockup_10_1`` clk_cfg to clk_fab
    * - 11
-     - 782
-     - true
+     - 789
+     - inverted
      - clk_fab, clk_cfg, tck
      - ``scan_lockup_11_2`` clk_fab to clk_cfg, ``scan_lockup_11_3`` clk_cfg to clk_fab, ``scan_lockup_11_4`` clk_fab to tck, ``scan_lockup_11_5`` tck to clk_fab
 
-A pattern takes 782 shift cycles to load, 7.82 us at 100 MHz, and the unload
+A pattern takes 789 shift cycles to load, 7.89 us at 100 MHz, and the unload
 of one pattern overlaps the load of the next. The 25 flops off the chains are
 not controlled or observed by scan.
 
@@ -405,38 +406,37 @@ finds, for each chain, the one delay and polarity at which ``scan_out``
 repeats it. A chain passes when exactly one delay matches and its polarity
 agrees with the number of inverting stages. The chain lengths must also add up
 to every scan flop in the netlist. ``make scan-shift-cut`` opens one scan input
-in chain 5 and must see that chain fail. On run r22e's final netlist (``make
-scan-shift DFT_DB=build/flow/results/asap7/ssf/r22e/6_final.v``):
+in chain 5 and must see that chain fail. On run r24e's final database (``make
+scan-shift DFT_DB=build/flow/results/asap7/ssf/r24e/6_final.odb``, run by ``make signoff``):
 
 .. code-block:: text
 
-   source: build/flow/results/asap7/ssf/r22e/6_final.v
-   9377 scan flops, pattern of 1720 bits, 11099 shift cycles
-   chain  0: length 781, inverted at scan_out, PASS
-   chain  1: length 781, inverted at scan_out, PASS
-   chain  2: length 782, true at scan_out, PASS
-   chain  3: length 781, inverted at scan_out, PASS
-   chain  4: length 782, true at scan_out, PASS
-   chain  5: length 781, inverted at scan_out, PASS
-   chain  6: length 781, inverted at scan_out, PASS
-   chain  7: length 782, true at scan_out, PASS
-   chain  8: length 781, inverted at scan_out, PASS
-   chain  9: length 782, true at scan_out, PASS
-   chain 10: length 781, inverted at scan_out, PASS
-   chain 11: length 782, true at scan_out, PASS
-   lengths 781 to 782 (0.13% apart), 9377 of 9377 scan flops on passing chains, 76 s
-   other sequential cells: 25 DFFASRHQNx1_ASAP7_75t_L, 6 DLLx1_ASAP7_75t_L, 472 ICGx4_ASAP7_75t_L, 6 ICGx5_ASAP7_75t_L
+   source: build/flow/results/asap7/ssf/r24e/6_final.odb
+   9466 scan flops, pattern of 1736 bits, 11204 shift cycles
+   chain  0: length 788, true at scan_out, PASS
+   chain  1: length 789, inverted at scan_out, PASS
+   chain  2: length 789, inverted at scan_out, PASS
+   chain  3: length 789, inverted at scan_out, PASS
+   chain  4: length 789, inverted at scan_out, PASS
+   chain  5: length 789, inverted at scan_out, PASS
+   chain  6: length 788, true at scan_out, PASS
+   chain  7: length 789, inverted at scan_out, PASS
+   chain  8: length 789, inverted at scan_out, PASS
+   chain  9: length 789, inverted at scan_out, PASS
+   chain 10: length 789, inverted at scan_out, PASS
+   chain 11: length 789, inverted at scan_out, PASS
+   lengths 788 to 789 (0.13% apart), 9466 of 9466 scan flops on passing chains, 87 s
+   other sequential cells: 25 DFFASRHQNx1_ASAP7_75t_L, 6 DLLx1_ASAP7_75t_L, 751 ICGx4_ASAP7_75t_L, 2 ICGx5_ASAP7_75t_L
    12 passed, 0 failed
 
-On the same netlist ``make scan-shift-cut`` left the scan input of flop 391
+On run r22e's final netlist ``make scan-shift-cut`` left the scan input of flop 391
 of chain 5 open and read ``chain  5: FAIL (no delay repeats the pattern)``
 and ``11 passed, 1 failed``, as it must.
 
 The shift test is a zero-delay simulation, so it checks the connection and
 order of the chains but not their timing. Shift timing is signed off in shift
-mode, and in r22e it still misses hold by 28.5 ps at FF on 7 endpoints of the
-clk_cfg to clk_fab crossing, an item that stays open in the sign-off pending
-list.
+mode, which r24e meets at every corner (hold +3.5 ps at FF, setup +4.43 ns at
+SS in the whole sign-off run).
 
 Capture
 -------
@@ -449,5 +449,5 @@ hold check. A pattern must
 therefore pulse one clock domain per capture, or mask the flops that capture
 from another domain. No capture pattern has been simulated on the netlist,
 because the project has no ATPG tool. Capture is covered only by its timing in
-sign-off, which in r22e reads -28.6 ps of setup at SS over function, BIST and
-capture modes together (23 endpoints, the worst in the register file).
+sign-off, which in r24e reads -7.4 ps of setup at SS over function, BIST and
+capture modes together (3 endpoints, input-port paths into the AR ingress).
