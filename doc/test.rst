@@ -8,7 +8,8 @@ the full clock and is started and read through the block's IEEE 1149.1 TAP on
 100 MHz and captures at speed on the functional clocks. The MBIST procedure
 and the scan shift were run as tests on the final gate-level netlist of run
 r24e by ``make signoff``, and the outputs quoted here come from those runs,
-unless run r22e is named. Scan capture has not
+and from ``make scan-shift-cut`` and ``make tap-mbist-fault`` on the same
+database. Scan capture has not
 been simulated.
 
 TAP
@@ -234,7 +235,7 @@ DFT_DB=build/flow/results/asap7/ssf/r24e/6_final.odb``, run by ``make signoff``)
 time with bit 0 of every word read from one macro's model stuck at 0 from the
 START update on, as the testbench's ``bist_fault`` run does on the RTL. Each
 run must read that macro alone as failing, and the target passes only when the
-test itself fails in all nine. On r22e's netlist every faulted macro showed up in its own
+test itself fails in all nine. On r24e's final database every faulted macro showed up in its own
 FAIL bit (extract of the status lines):
 
 .. code-block:: text
@@ -429,9 +430,9 @@ scan-shift DFT_DB=build/flow/results/asap7/ssf/r24e/6_final.odb``, run by ``make
    other sequential cells: 25 DFFASRHQNx1_ASAP7_75t_L, 6 DLLx1_ASAP7_75t_L, 751 ICGx4_ASAP7_75t_L, 2 ICGx5_ASAP7_75t_L
    12 passed, 0 failed
 
-On run r22e's final netlist ``make scan-shift-cut`` left the scan input of flop 391
-of chain 5 open and read ``chain  5: FAIL (no delay repeats the pattern)``
-and ``11 passed, 1 failed``, as it must.
+On run r24e's final database ``make scan-shift-cut`` left the scan input of
+flop 395 of chain 5 open and read ``chain  5: FAIL (no delay repeats the
+pattern)`` and ``11 passed, 1 failed``, as it must.
 
 The shift test is a zero-delay simulation, so it checks the connection and
 order of the chains but not their timing. Shift timing is signed off in shift
