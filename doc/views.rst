@@ -6,10 +6,12 @@ Chip integration gets ``ssf`` as a set of views written from one routed
 database. ``make views FLOW_VARIANT=RUN`` reads ``6_final.odb`` and
 ``6_final.gds`` of that run and writes every view into ``build/views/RUN/``
 with the committed scripts ``flow/views_*.tcl``. Nothing there is committed.
-The views below were built from run r22e, which is not signed off (see the
-README), and every figure in this document comes from that build and from
-``make views-check``, ``make views-check-fails``, ``make views-top`` and
-``make views-top-fails`` on it.
+The views were first built from run r22e, and the detailed figures in this
+document come from that build and from ``make views-check``, ``make
+views-check-fails``, ``make views-top`` and ``make views-top-fails`` on it.
+They were built again from runs r23e and r24f; r24f is the reference layout
+(sign-off OPEN on the outline goal alone, not signed off, see the README), and
+its results are in the section below that names it.
 
 Views
 =====
@@ -183,6 +185,15 @@ misses, all at outputs: func and capture, 19.7 ps at SS and 25.6 ps at FF on
 16 and 17 ports, worst at ``scan_out[0]``. The shift views pass there (3.6 ps
 at most), and inputs agree exactly.
 
+Built from run r24f, the reference layout (``make views``, ``make views-check``
+and ``make views-top`` with ``FLOW_VARIANT=r24f``, run after its sign-off run):
+the layout, netlist and Liberty agree on all 1,015 signal pins, names and
+directions, in the six delivered Liberty views; the check ends ``VIEWS CHECK
+FAIL`` with the same 4 misses, all at outputs: func and capture, 19.69 ps at SS
+on 16 ports and 25.54 ps at FF on 17, worst at ``scan_out[11]``; inputs agree
+exactly and the shift views pass. ``make views-top`` placed the r24f abstract
+and routed 15 of 15 of its pins with 0 detailed routing markers.
+
 Two comparisons are not made, and the check prints both with their figures:
 
 * Hold at outputs. The model has only late clock-to-output arcs, so the
@@ -276,6 +287,7 @@ Not done
 * The Liberty views have no ``pg_pin`` groups and no power data.
 * The supply pins were not routed to in the top level, and no chip grid was
   placed over them.
-* The figures in this document are r22e's unless r23e is named. r23e is not
-  signed off either, and its routed database carries the ECO's routing markers
-  (README), so neither build is a release.
+* The figures in this document are r22e's unless r23e or r24f is named. r23e's
+  routed database carries the ECO's routing markers; r24f's passes every
+  sign-off check but the outline goal and is not signed off, and the views
+  check misses on output arcs in all three builds.

@@ -137,3 +137,80 @@ whose registers' hold from the input ports (16.3 ps) was under the rule's hold r
 routing. The rule now counts a gate's own enable, and needs one buffer's FF delay and 2 ps of hold room, with the
 hold repair after it restoring the guard band; on r24e's database it then delayed five gates (51 parts) and the
 enables met.
+
+Second ECO pass r24f
+--------------------
+
+``make eco FLOW_VARIANT=r24f ECO_FROM=r24e FLOW_CORES=8`` in the same clone, fast-forwarded to eb1366f (the
+useful skew rule above), then ``make signoff-run signoff-checks FLOW_VARIANT=r24f``, ``make views``, ``make
+views-check`` and ``make views-top``. This is what ``make signoff`` now runs after the first pass; a clean
+``make signoff`` of one commit with both passes has not been run (r24e's pass used the earlier skew rule).
+
+The ECO's first extraction read -9.7 ps (the input-port paths behind r24e's hold buffer, now with its wire).
+Round 1 sized 67 cells (54 Vt swaps) and read -4.3 ps (the enables of ``u_aw_ingress.g_slot[7]``); the useful
+skew step delayed the gates of ``u_aw_ingress.g_slot[5]``, ``g_slot[6]``, ``g_slot[7]`` and ``u_walk.g_mt[3]``
+(46 parts) and the next extraction read +6.9 ps; 4 + 42 hold buffers and 11 slew buffers followed. Routed along
+r24e's guides with 0 markers (404 nets with new guides), the flow's final report read setup +6.5 ps and hold +1.7
+ps: the drift from repair to routed result was 0.4 ps.
+
+Whole sign-off run on r24f (``--record``, ``runs/signoff.csv``): SIGNOFF OPEN, 26 checks passed, the outline goal
+the only open item (pending list). The block is not signed off, since only SIGNOFF PASS signs it off.
+
+.. list-table:: r24f against r24e, whole sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - r24e
+     - r24f
+   * - setup, SS, func/mbist/capture (worst)
+     - -7.4 ps, 3 endpoints
+     - +6.5 ps (``u_walk.g_tracker[0].sid_r[8]`` to ``u_walk.g_mt[2].entry_r[22]``)
+   * - output setup, SS
+     - met
+     - +37.4 ps
+   * - hold, worst mode and corner
+     - +3.5 ps (FF)
+     - +1.7 ps (FF)
+   * - routing / drc / lvs
+     - pass
+     - pass
+   * - clock slew at TT; clk_fab port skew
+     - 49.1 ps; 40.5 ps
+     - 49.2 ps; 41.8 ps
+   * - clk_fab spread, SS / FF (project's check)
+     - 75.1 / 64.1 ps
+     - 87.4 / 69.9 ps (75 gate parts delayed on purpose over both passes)
+   * - power, IR drop (estimates)
+     - 63.2 mW, 1.79%
+     - 63.4 mW, 1.79%; 2.99% VDD and 2.73% VSS at 1.25 times the stated load (derived)
+   * - cells placed, utilization
+     - 58,891, 46.4%
+     - 58,994, 46.5%
+
+Project checks on r24f's final database and netlist: SLVT 8.84%; floorplan and scan targets met; clock check MISS
+(clk_fab 87.4 ps at SS, 69.9 ps at FF against 30 ps; the useful skew widens the spread on purpose, and sign-off
+times every path with the real arrivals); scan shift 12 passed; FOUR-STATE PASS (ready 247.7 ns after release);
+TAP MBIST PASS (9 of 9); IR AT LOAD PASS. Views: the check ends with 4 misses on output arcs (19.69 ps at SS,
+25.54 ps at FF), as on r22e and r23e; the top level routed 15 of 15 of the abstract's pins with 0 markers.
+
+Three attempts on the project's 30 ps clk_fab target are recorded in runs/r23_closure.rst (split gates, gate
+upsizing in the ECO, leaf balancing); the routed spread is 75 ps before the useful skew, so the target stays open.
+
+Weaknesses found and still standing
+-----------------------------------
+
+* A script that a running flow reads must not be edited: r23f's ECO ended with ``invalid command name "'s"``
+  after its last report, once ``flow/eco.tcl`` had been changed under it; its database had been written by then.
+* The flow's port budgets are read against the tree's mean arrival as each session computes it, which put an
+  input-port path 9 ps better in the ECO's report than in sign-off (r24e).
+* The extraction inside the ECO session reads a routed database that the ECO changed; nets whose pins a buffer
+  took over keep a wire to the old pin (STA-1651 warnings on the leaf nets of delayed gates), so their figure
+  between rounds is approximate until routed.
+* Mutants surviving in sign-off (26 of 30 and 19 of 20 caught, above the limits): ``u_mbist.busy`` release on
+  ``!bist_grant`` (ssf_mbist.sv:106), ``cmd_state_d == C_BIST_DRAIN`` in ``hold_lookups`` (ssf_walk.sv:1083), the
+  fill pick's ``first_one`` (ssf_walk.sv:124), a bank's ``idle`` (ssf_bank.sv:467) and ``core_idle`` without
+  ``result_busy`` (ssf.sv:612). No better test was written for them in this record.
+
+.. image:: r24f_routing.png
+.. image:: r24f_clocks.png
+.. image:: r24f_congestion.png

@@ -30,3 +30,4 @@ r23f,2026-12-25,6737222,6_final (GDS),-43.5,-306,"+3.9 (FF, every mode)",0,"0 (r
 r23s,2026-12-25,6737222,probe of r23e's 6_final.odb,+12.0 at g_mt[3] (worst elsewhere unchanged),not measured,+1.7 (flow),not routed again,not routed again,not measured,not measured,not measured,"probe: the ECO's useful-skew step (flow/eco_skew.tcl) on r23e's final database at its own SPEF, not written back: 29 BUFx2 ahead of the parts of u_walk.g_mt[2].u_mt_gate and u_walk.g_mt[3].u_mt_gate; g_mt[3].entry_r[31] -8.4 to +7.6 ps before and +12.0 ps after a new extraction; worst hold +3.5 to +1.7 ps; runs/r24_closure.rst"
 r24,2026-12-25,6737222,5_route (routed),-25.3 (flow),-575 (flow),"-12.1 (flow, FF)",0,0,8845.1 cells + 7820.4 macros (after its ECO),not measured,46.4,"REGIONS 20; clean make signoff from a fresh clone of 6737222 with build/ on an empty folder; a1a50af (flow/eco.tcl only) and 0cd8ac2 (records and pending) fast-forwarded before the ECO stage; synthesis netlist, placed and tree databases equal r23's bit for bit (1,769 leaf delay buffers, clk_fab spread 28.3 ps at SS at the tree stage, tree-stage setup -8.5 ps, hold +13.2 ps); global route without overflow, detailed route 0 markers (45 minutes on 8 threads); figures at extracted parasitics from its ECO's first report; runs/r24_closure.rst"
 r24e,2026-12-25,a1a50af,6_final (GDS),-7.4,-10,"+3.5 (FF, every mode)",0,0 (routing 6 of 6 items; drc and lvs pass),8845.1 cells + 7820.4 macros,58891 placed (47704 synthesised),46.4,"REGIONS 20; ECO stage of r24 (make signoff): 2 clock gates sized up; setup round 1 sized and swapped Vt on 206 cells (-7.6 ps at extracted parasitics), useful skew on u_walk.g_mt[2] and g_mt[3] (29 parts, +7.4 ps), round 2 no gain; 169 + 19 hold buffers, 43 slew buffers; routed along r24's guides, 0 markers; ECO's own figure after routing +1.4 ps; whole sign-off run with --record: SIGNOFF FAIL, 25 passed, failed slack only (setup -7.4 ps SS on 3 endpoints, tu_ar_ready to u_ar_ingress.free_one_q behind ECO hold buffer hold19263), goals open (outline); hold +3.5 ps, clock slew 49.1 ps TT, port skew 40.5 ps, electrical met, power 63.2 mW, IR 1.79% (2.99% VDD / 2.73% VSS at 1.25 times the stated load, derived); mutants 26 of 30 and 19 of 20, coverage 98.2% / 95.2%; project checks: SLVT 8.75%, floorplan and scan targets met, clk_fab skew 75.1 ps SS / 64.1 ps FF (MISS), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9; runs/r24_closure.rst"
+r24f,2026-12-25,eb1366f,6_final (GDS),+6.5,0,"+1.7 (FF, every mode)",0,0 (routing 6 of 6 items; drc and lvs pass),8855.2 cells + 7820.4 macros,58994 placed (47704 synthesised),46.5,"REGIONS 20; second ECO pass, on r24e's routed database (make eco FLOW_VARIANT=r24f ECO_FROM=r24e in the clean clone, then make signoff-run and signoff-checks): 11 slew buffers, 4 + 42 hold buffers, 67 cells sized (54 Vt), useful skew on u_aw_ingress.g_slot[5..7] and u_walk.g_mt[3] (46 parts); repair +6.9 ps setup, flow figure once routed +6.5 ps; whole sign-off run with --record: SIGNOFF OPEN, 26 passed, only the outline goal open (pending); setup +6.5 ps SS, hold +1.7 ps FF, shift setup +4.47 ns, clock slew 49.2 ps TT, port skew 41.8 ps, electrical met, power 63.4 mW, IR 1.79% (2.99% VDD / 2.73% VSS at 1.25 times the stated load, derived); mutants 26 of 30 and 19 of 20, coverage 98.2% / 95.2%; project checks: SLVT 8.84%, floorplan and scan targets met, clk_fab spread 87.4 ps SS / 69.9 ps FF (MISS), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9; views: check 4 misses on output arcs (19.69 ps SS, 25.54 ps FF), top level 15 of 15 pins routed; runs/r24_closure.rst"
