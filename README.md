@@ -6,48 +6,52 @@ StreamID in a cached two-level stream table, checks its address against 20
 base/limit regions, and hands it to the translation unit with its security
 state, bypass flag, attribute overrides and fault code. Two lookups a clock,
 a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
-ASAP7 at 1.066 GHz, with about 49,000 instances and nine SRAM macros, full
+ASAP7 at 1.066 GHz, with about 59,000 placed instances (47,704 synthesised cells) and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout, run r23e](runs/r23e_routing.png)
+![routed layout, run r24f](runs/r24f_routing.png)
 
-Routed layout of run r23e (the finish stage's picture): walk cache and banks 0
-and 1 west, ingress, region check and results in the middle, banks 2 and 3
-east. Each bank is a tag macro (top) and a data macro (full height) across a
-logic channel.
+Routed layout of run r24f, the reference layout (the finish stage's picture):
+walk cache and banks 0 and 1 west, ingress, region check and results in the
+middle, banks 2 and 3 east. Each bank is a tag macro (top) and a data macro
+(full height) across a logic channel.
 
 ## Targets and results
 
-Figures come from run r23e, the ECO stage of the clean `make signoff` run r23
-(fresh clone of commit 2c7722d, with the later commits named in
-`runs/r23_closure.rst` fast-forwarded before the stages they touch), unless
-another run is named. The sign-off figures are in `runs/signoff.csv`. Figures
+Figures come from run r24f unless another run is named. r24 is a clean `make
+signoff FLOW_VARIANT=r24` from a fresh clone of commit 6737222 (commit a1a50af,
+which changes `flow/eco.tcl` only, fast-forwarded before the ECO stage); r24e
+is its first ECO pass; r24f is the second ECO pass on r24e, run in the same
+clone at commit eb1366f with `make eco`, then its whole sign-off run with its
+record and the project's checks (`runs/r24_closure.rst`). `make signoff` now
+runs both passes; one clean `make signoff` of a single commit with both passes
+has not been run yet. The sign-off figures are in `runs/signoff.csv`. Figures
 that rest on the fakeram models (typical view only: timing through the macros,
 power, IR drop) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r23e whole sign-off run, bench `test=hits` |
-| longest hit, port to port | <= 8 cycles | 8 | r23e, bench `test=hits` |
-| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r23e, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: 9 of 9 pass |
-| line and branch coverage | 90% | 98.2% lines, 95.2% branches | r23e (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r23e (also in CI) |
-| size | about 50,000 instances | 43,962 cells without buffers and ties | r23e |
-| scan chains | 12, within 2% | 12 chains, shift passes on the final netlist | r23e, `make scan-shift` |
-| utilization at first placement | 53% | 43.0% (open, DR-9) | CI placement of commit 3ce35c1 |
-| outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r23e |
-| SLVT share | <= 28% of cells | 8.70% | r23e, `make check-slvt` |
-| global route | no overflow | 0 (after M6 kept a 15% reserve) | r23 |
-| clock skew, clk_fab at SS | 30 ps | 75.7 ps (28.3 ps at the tree stage; 79.0 ps in r22e) | r23e, `flow/check_clocks.tcl` |
-| clock port skew | <= 46.9 ps | 25.6 ps | r23e |
-| clock slew at TT | <= 60 ps | 49.1 ps | r23e |
-| routed setup slack at SS, func/mbist/capture | >= 0 | -8.4 ps (8 endpoints); outputs -35.5 ps (30 endpoints) | r23e |
-| routed hold slack, every mode | >= 0 | +3.5 ps (FF) | r23e |
-| electrical slew | <= 320 ps | met (301.7 ps at SS) | r23e |
-| routing and DRC markers | 0 beyond stock | 34,731 routing markers after the ECO (0 before it, r23 passed drc) | r23e |
-| static IR drop at the workload | <= 2.4% | 1.79% (12.5 mV at 63.2 mW, estimate) | r23e |
-| static IR drop at 1.25 times the stated load | <= 3% | 2.99% VDD, 2.73% VSS (derived, estimate) | r23e, `make ir-at-load` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, slack; goals open | r23e whole sign-off run |
+| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r24f whole sign-off run, bench `test=hits` |
+| longest hit, port to port | <= 8 cycles | 8 | r24f, bench `test=hits` |
+| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r24f, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: 9 of 9 pass |
+| line and branch coverage | 90% | 98.2% lines, 95.2% branches | r24f (also in CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r24f (also in CI) |
+| size | about 50,000 instances | 58,994 placed, 47,704 synthesised | r24f |
+| scan chains | 12, within 2% | 12 chains of 788 to 789, shift passes on the final netlist | r24f, `make scan-shift` |
+| utilization at first placement | 53% | 43.0% (open, DR-9); 46.5% routed | CI placement of commit 3ce35c1; r24f |
+| outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r24f |
+| SLVT share | <= 28% of cells | 8.84% | r24f, `make check-slvt` |
+| global route | no overflow | 0 | r24 |
+| clock spread, clk_fab at SS (project's check) | 30 ps | 87.4 ps (28.3 ps at the tree stage, 75.1 ps routed before the ECO's useful skew) | r24f, `flow/check_clocks.tcl` |
+| clock port skew | <= 46.9 ps | 41.8 ps | r24f |
+| clock slew at TT | <= 60 ps | 49.2 ps | r24f |
+| routed setup slack at SS, func/mbist/capture | >= 0 | +6.5 ps; outputs +37.4 ps; shift +4.47 ns | r24f |
+| routed hold slack, every mode | >= 0 | +1.7 ps (FF) | r24f |
+| electrical slew and capacitance | <= 320 ps | met (271.2 ps at SS) | r24f |
+| routing and DRC markers | 0 beyond stock | 0; routing, drc and lvs pass | r24f |
+| static IR drop at the workload | <= 2.4% | 1.79% (12.5 mV at 63.4 mW, estimate) | r24f |
+| static IR drop at 1.25 times the stated load | <= 3% | 2.99% VDD, 2.73% VSS (derived, estimate) | r24f, `make ir-at-load` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, the outline goal open | r24f whole sign-off run |
 
 ## Status
 
@@ -56,21 +60,23 @@ table, Murphi models of the messages and the bank pipeline (`make model`),
 Python reference model and its tests, full RTL, a twelve-run self-checking
 testbench that passes with 26 of 30 mutants caught, synthesis, floorplan and
 placement, scan insertion and stitching, clock trees with split and balanced
-clock gates, routing, the ECO stage and the GDS, one `make signoff` from a
-fresh clone (r23, r23e), the shift simulation, the four-state reset check and
-MBIST through the TAP on the final netlist, the drop at the stated load, the
-hand-off views and their check (built from r22e and r23e; the check misses on output arcs), test procedures and
-integration notes.
+clock gates, routing, the two ECO passes (setup in rounds at new extractions,
+useful skew on clock gates) and the GDS, setup and hold in all four modes at
+SS and FF, routing, DRC and LVS, the shift simulation, the four-state reset
+check and MBIST through the TAP on the final netlist, the drop at the stated
+load, the hand-off views (built from r24f; the check misses on output arcs),
+test procedures and integration notes.
 
-Open, each in `signoff/pending` with its figure and cause: the ECO's routed
-database reads 34,731 routing markers and 16 wires missing from the GDS (the
-base route before it passed the deck; writing a routed database after
-`extract_parasitics` alters its wires, as a probe on the base route showed, and
-`flow/eco.tcl` now writes its database first, not yet rerun), setup -8.4
-ps and output setup -35.5 ps at SS on paths through nets that the ECO added
-and timed without wire, the clk_fab skew of 75.7 ps against the project's 30
-ps, and the outline goal that the 84 um macro rules out in a 5:1 die. The
-design is not signed off.
+Open: the outline goal that the 84 um macro rules out in a 5:1 die (in
+`signoff/pending`), the project's 30 ps clk_fab spread target (87.4 ps, in
+`signoff/pending` with its three attempts), the views check on output
+clock-to-output arcs (19.7 ps at SS, 25.5 ps at FF, `doc/views.rst`), five
+surviving mutants without a better test (`runs/r24_closure.rst`), and one
+clean `make signoff` of a single commit with both ECO passes. The design is
+not signed off: its sign-off run ends SIGNOFF OPEN, and only SIGNOFF PASS
+signs off. Release 1.0 has not been made (`doc/release.rst`). Acceptance of
+the abstract in the top-level floorplan is the translation-unit owner's and is
+awaited; this repository claims nothing about it.
 
 ## RTL freeze
 
@@ -78,7 +84,7 @@ The RTL is frozen as of commit `2334584`: two reasoned changes after the freeze
 at `2f799a5` (design review, DR-22 and DR-23) split the register file's read
 into three stages and open the walk unit's hand-over gates from a flop, for the
 setup paths of r22e; each was read against the specification for hazards
-before the run. `rtl/` has not changed since, and r23 was built from it. A
+before the run. `rtl/` has not changed since, and r23 and r24 were built from it. A
 later RTL change needs a reason from a report, a review or a failing test.
 Areas of the first placement of the frozen RTL (r20c, `flow/check_floorplan.py`):
 cells 7,620.8 um2 (49,199 cells), macros 7,820.4 um2, core 36,209.7 um2 (die
@@ -95,8 +101,8 @@ stays as it is (design review, DR-9).
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make cts route finish` | clock trees, global and detailed routing, fill and the GDS (`FLOW_VARIANT` names the run folder) |
-| `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`), routing along A's guides, fill and the GDS as run B |
-| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, the ECO stage as run Ae with its GDS, the whole sign-off run on Ae with its record, then the layout checks, shift, four-state and TAP MBIST on Ae's final netlist and the drop at the stated load (`flow/ir_at_load.py`); outside CI, about three hours on 8 threads |
+| `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`: setup in rounds of sizing and Vt swaps with a new extraction after each, useful skew on clock gates by `flow/eco_skew.tcl`, hold and slew), routing along A's guides, fill and the GDS as run B |
+| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the whole sign-off run on Af with its record, then the layout checks, shift, four-state and TAP MBIST on Af's final netlist and the drop at the stated load (`flow/ir_at_load.py`); outside CI, about four hours on 8 threads |
 | `make tree-report FLOW_VARIANT=A` | clock arrival spread, clock slew and gate-enable slack of A's tree-stage database at SS and TT |
 | `make ir-at-load` | static drop at 1.25 times the stated load, derived from a whole sign-off run's drop and instance powers (`tests/ir_at_load_fails.sh` is its negative test) |
 | `make layout-checks`, `make check-clocks`, `make check-slvt` | clock skew and insertion delay per domain, SLVT share, floorplan, utilization, areas and chains of the final layout |
