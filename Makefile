@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ssf.toml
 
-.PHONY: all bench mutants model model-test ci early signoff clean
+.PHONY: all bench mutants mutant-proof model model-test ci early signoff clean
 
 all: place
 
@@ -21,6 +21,19 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
+# A surviving mutant of the BIST controller (rtl/ssf_mbist.sv line 106) proved to change no output, from a start
+# of zeros with every input free; the same proof must find the output change of a different edit at that line
+MUTANT_PROOF = build/mutant_proof
+mutant-proof:
+	rm -rf $(MUTANT_PROOF) && mkdir -p $(MUTANT_PROOF)
+	sh tests/mutants/mutate_mbist.sh equivalent rtl/ssf_mbist.sv $(MUTANT_PROOF)/changed_equivalent.sv
+	sh tests/mutants/mutate_mbist.sh bad rtl/ssf_mbist.sv $(MUTANT_PROOF)/changed_bad.sv
+	cd tests/mutants && timeout 900 sby -f -d ../../$(MUTANT_PROOF)/equivalent mbist_busy.sby equivalent
+	grep -q 'DONE (PASS' $(MUTANT_PROOF)/equivalent/logfile.txt
+	cd tests/mutants && timeout 900 sby -f -d ../../$(MUTANT_PROOF)/bad mbist_busy.sby bad; test $$? -eq 2
+	grep -q 'DONE (FAIL' $(MUTANT_PROOF)/bad/logfile.txt
+	@echo "mutant-proof: the survivor changes no output; the other edit is found (counterexample in $(MUTANT_PROOF)/bad)"
+
 # Protocol models, outside CI (several minutes)
 model:
 	$(MAKE) -C model/murphi model
@@ -33,7 +46,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # Everything CI runs on a landing
-ci: mutants model-test place early check-floorplan
+ci: mutants mutant-proof model-test place early check-floorplan
 
 clean:
 	rm -rf build/*

@@ -1,5 +1,58 @@
 // Test programs of the top-level testbench, included in ssf_tb
 
+  // A sync whose completion the command port does not take holds no lookup: only the first sweep after reset,
+  // invalidate all and BIST put lookups on hold (specification, flow control and the walk unit's hold_lookups).
+  // Hits stream on both ports with the TU always ready; the port rates while the completion waits must match
+  // the rates just before the sync.
+  task automatic held_sync_completion();
+    longint rate_before [2];
+    longint rate_during [2];
+    int     window;
+    window = 300;
+    tu_always_ready();
+    start_auto(0, 1 << 30, 100, 16);
+    start_auto(1, 1 << 30, 100, 16);
+    wait_cycles(100);
+    for (int p = 0; p < 2; p++) begin
+      rate_before[p] = accepted[p];
+    end
+    wait_cycles(window);
+    for (int p = 0; p < 2; p++) begin
+      rate_before[p] = accepted[p] - rate_before[p];
+    end
+    sync_pct = 0;
+    cmd_q.push_back(cmd_sync());
+    for (int i = 0; i < 5000 && !cmd_sync_valid; i++) begin
+      wait_cycles(1);
+    end
+    if (!cmd_sync_valid) begin
+      fail("sync under a hit stream did not complete within 5000 cycles");
+    end
+    wait_cycles(8);
+    for (int p = 0; p < 2; p++) begin
+      rate_during[p] = accepted[p];
+    end
+    wait_cycles(window);
+    for (int p = 0; p < 2; p++) begin
+      rate_during[p] = accepted[p] - rate_during[p];
+    end
+    if (!cmd_sync_valid) begin
+      fail("cmd_sync_valid fell while cmd_sync_ready was held low");
+    end
+    sync_pct = 100;
+    auto_left[0] = 0;
+    auto_left[1] = 0;
+    drain(5000, "held sync completion");
+    $display("AR and AW accepted %0d and %0d of %0d cycles before a sync, %0d and %0d while its completion waited",
+             rate_before[0], rate_before[1], window, rate_during[0], rate_during[1]);
+    for (int p = 0; p < 2; p++) begin
+      if (rate_during[p] * 10 < rate_before[p] * 9) begin
+        fail($sformatf("port %0d accepted %0d lookups in %0d cycles while a sync completion waited, %0d before it", p,
+                       rate_during[p], window, rate_before[p]));
+      end
+    end
+  endtask
+
   // Sustained random hits, then the same under back-pressure
   task automatic test_hits();
     longint start_count;
@@ -38,6 +91,7 @@
     $display("FIGURE lookups_per_kcycle %0d", rate);
     $display("FIGURE hit_latency %0d", hit_latency_max);
     $display("%0d hits measured, %0d with a walk", hit_latency_count, misclassified);
+    held_sync_completion();
 
     // Back-pressure from the TU and gaps from the bridge
     tu_pct[0] = 40;
@@ -506,6 +560,52 @@
       end
     end
     mem_ooo = 1'b1;
+    all_trackers();
+  endtask
+
+  // Eight walks at once, one in each tracker. Seven start together and end first; the eighth, which can only get
+  // the last free tracker, has a slow level-1 read, so that its fill is the only one requested when it comes.
+  task automatic all_trackers();
+    logic [19:0] eight [8];
+    bit          key_used [longint];
+    longint      key;
+    int          waited;
+    mem_lat_min = 20;
+    mem_lat_max = 40;
+    for (int k = 0; k < 8; k++) begin
+      for (int tries = 0; tries < 100; tries++) begin
+        eight[k] = fresh_sid_new_index(2, -1);
+        key = l1_key(table_base, eight[k]);
+        if (!key_used.exists(key)) begin
+          break;
+        end
+      end
+      key_used[key] = 1'b1;
+      build_sid(eight[k], random_outcome(K_GOOD));
+      lat_once[key] = (k == 7) ? 600 : 150;
+    end
+    for (int k = 0; k < 7; k++) begin
+      send(k % 2, eight[k], 6'(k + 1));
+    end
+    waited = 0;
+    while (reads.size() < 7 && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (reads.size() < 7) begin
+      fail($sformatf("only %0d of 7 level-1 reads outstanding together: the eight-walk case was not reached", reads.size()));
+    end
+    send(0, eight[7], 6'd9);
+    waited = 0;
+    while (reads.size() < 8 && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (reads.size() < 8) begin
+      fail($sformatf("only %0d of 8 level-1 reads outstanding together: the eight-walk case was not reached", reads.size()));
+    end
+    drain(5000, "eight walks, the last one's fill alone");
+    $display("Eight walks outstanding at once; the eighth filled alone and left");
   endtask
 
   // Sibling walks and stale windows around invalidates
