@@ -1,56 +1,90 @@
-====================================================
-Stream security filter: release 1.0 (not yet made)
-====================================================
+==========================================
+Stream security filter: release 1.0
+==========================================
 
-Release 1.0 has not been made. This note names the candidate and what stands
-between it and the release.
+Release 1.0 is the layout of run r25f, built by one ``make signoff`` from a
+clean checkout. It is **not signed off**: its sign-off run ends SIGNOFF OPEN on
+the outline goal, and only SIGNOFF PASS signs off. The open items are listed
+below with their figures.
 
-Candidate
-=========
+Release
+=======
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - flow scripts
-     - commit eb1366f (``flow/eco.tcl``, ``flow/eco_skew.tcl``,
-       ``flow/signoff.mk`` with two ECO passes); later commits change records
-       and documents only
+   * - commit
+     - 2a4df32. The run started from a fresh clone of 2c33866 and was
+       fast-forwarded to 2a4df32 while its first ECO pass ran; 2a4df32 changes
+       the bench, ``tests/mutants/`` and one Makefile target, and no input of
+       synthesis, the flow, the ECO or the layout checks, so every stage of
+       the run is what 2a4df32 gives (run records, Release run). Later commits
+       change records, documents, the pending list's figures and the sign-off
+       configuration's default run name only.
    * - RTL
      - frozen at commit 2334584 (README, RTL freeze)
-   * - reference run
-     - r24f: base run r24 (clean ``make signoff`` from a fresh clone of
-       6737222, a1a50af fast-forwarded before its ECO stage), first ECO pass
-       r24e, second ECO pass r24f on r24e at eb1366f (run records, Closure: an
-       ECO whose figures hold once routed)
+   * - run
+     - r25 (synthesis to detailed routing, bit for bit r24's), r25e (first
+       ECO pass), r25f (second ECO pass): ``make signoff FLOW_VARIANT=r25
+       FLOW_CORES=8`` with ``build/`` on an empty folder, 190 minutes
    * - sign-off
-     - SIGNOFF OPEN: 26 checks pass, the outline goal open (37,324.8 um2
-       against 30,450 um2, design review DR-9); not signed off
-   * - project checks on r24f
-     - SLVT 8.84%; floorplan and scan targets met; scan shift 12 of 12; four-
-       state pass; TAP MBIST 9 of 9; drop at 1.25 times the stated load 2.99%
-       VDD and 2.73% VSS (derived, estimate); clock check MISS (clk_fab spread
-       87.4 ps at SS against the project's 30 ps)
-   * - views
-     - ``make views FLOW_VARIANT=r24f``: GDS, LEF, netlists with and without
-       supplies, SPEF per corner, SDC per mode, Liberty at SS and FF for func,
-       capture and shift; ``make views-check`` ends with 4 misses on output
-       clock-to-output arcs (19.69 ps at SS, 25.54 ps at FF); ``make
-       views-top`` routes 15 of 15 pins with 0 markers (views notes)
+     - ``signoff run signoff/ssf.toml -D variant=r25f --record``: SIGNOFF
+       OPEN, 26 checks pass, the outline goal open; record in
+       ``runs/signoff.csv``
+   * - timing
+     - setup +18.7 ps at SS (func, mbist, capture), outputs +33.8 ps, shift
+       +4.47 ns; hold +2.5 ps at FF in every mode; clock slew 48.1 ps at TT;
+       clk_fab port skew 26.4 ps against 46.9 ps
+   * - power and IR drop (estimates)
+     - 63.37 mW at the workload; drop 1.79% VDD and 1.63% VSS against 2.4%;
+       derived at 1.25 times the stated load 2.99% VDD and 2.73% VSS against
+       3%
+   * - test
+     - 12 chains of 788 and 789 flops shift on the final netlist; TAP MBIST 9
+       of 9 macros pass; the four-state reset check passes; each negative test
+       (chain 5 cut, each macro faulted) fails as it must (test procedures)
+   * - bench
+     - 17 of 17 sign-off bench items; 27 of 30 mutants and 19 of 20 in
+       control logic caught; 98.2% of lines and 95.2% of branches
+   * - project checks
+     - SLVT 8.78%; floorplan and scan targets met; clock check MISS (below)
+
+Views
+=====
+
+Built from r25f in the run's clone by ``make views FLOW_VARIANT=r25f``, into
+``build/views/r25f/``: GDS with fill as signed off, LEF abstract (432 x 86.4
+um, pins on M4 and M5 from the pin order, obstructions on M1 to M7, VDD and VSS
+on M8 and M9), Verilog netlist with and without supply pins, SPEF at SS, FF and
+TT, SDC for func, mbist, capture and shift written by the timer, Liberty at SS
+and FF for func, capture and shift (mbist has the arcs of func), each corner
+written in a session of its own. Nothing in ``build/`` is committed: the views
+are rebuilt from the committed scripts.
+
+* ``make views-check``: VIEWS CHECK FAIL with 4 misses, all on output
+  clock-to-output arcs of func and capture, 19.69 ps at SS and 25.54 ps at FF
+  (worst ``scan_out[11]``); pin names, directions and widths, the LEF size,
+  obstructions, supply shapes and the SDC files pass; inputs agree exactly.
+* ``make views-top``: the abstract placed in a top level with the kit's
+  technology LEF, 15 of 15 pins routed, 0 detailed routing markers.
 
 Timing through the macros, power and IR drop rest on the fakeram models'
-typical view and are estimates.
+typical view and are estimates; so are the Liberty views' arcs through them.
 
-What the release still needs
-============================
+Open items
+==========
 
-* One ``make signoff`` from a clean checkout of the release commit, with both
-  ECO passes in that one run, and the views target after it; the README's
-  figures compared with that run. r24f's chain ran the first pass with the
-  earlier useful skew rule, so it is not that run.
-* A decision on the outline goal, which a 5:1 die that holds the 84 um data
-  macro cannot meet; while it stays open the sign-off run ends SIGNOFF OPEN,
-  not SIGNOFF PASS.
-* Acceptance of the abstract in the top-level floorplan, which is the
-  translation-unit owner's and is awaited.
+* Outline goal: 37,324.8 um2 against 30,450 um2. The 84 um data macro sets the
+  core height in a 5:1 die (design review, DR-9); in ``signoff/pending``. This
+  is why the verdict is OPEN and the block is not signed off.
+* Project clock check: clk_fab spread 91.1 ps at SS and 68.6 ps at FF against
+  the project's 30 ps, mostly useful skew that the ECO adds on purpose; three
+  attempts in the closure record of r23; in ``signoff/pending``. Sign-off's
+  clock checks pass.
+* Views check: the output arcs above; a chip-level run must add those gaps at
+  the outputs or time them flat (views notes).
+* Mutants: four survivors with their reasons (run records, Release run).
+* Acceptance of the abstract in the top-level floorplan is the
+  translation-unit owner's and is awaited; nothing more is claimed here.

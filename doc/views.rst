@@ -9,9 +9,9 @@ with the committed scripts ``flow/views_*.tcl``. Nothing there is committed.
 The views were first built from run r22e, and the detailed figures in this
 document come from that build and from ``make views-check``, ``make
 views-check-fails``, ``make views-top`` and ``make views-top-fails`` on it.
-They were built again from runs r23e and r24f; r24f is the reference layout
-(sign-off OPEN on the outline goal alone, not signed off, see the README), and
-its results are in the section below that names it.
+They were built again from runs r23e, r24f and r25f; r25f is the reference
+layout of release 1.0 (sign-off OPEN on the outline goal alone, not signed off,
+see the README), and its results are in the section below that names it.
 
 Views
 =====
@@ -194,6 +194,23 @@ on 16 ports and 25.54 ps at FF on 17, worst at ``scan_out[11]``; inputs agree
 exactly and the shift views pass. ``make views-top`` placed the r24f abstract
 and routed 15 of 15 of its pins with 0 detailed routing markers.
 
+Built from run r25f, the reference layout of release 1.0 (``make views``,
+``make views-check`` and ``make views-top`` with ``FLOW_VARIANT=r25f`` in the
+clean clone of its ``make signoff`` run, after that run): the layout, netlist
+and Liberty agree on all 1,015 signal pins and 59 buses, names, directions and
+ranges, in the six delivered Liberty views; the LEF is 432 x 86.4 um like the
+die, with obstructions on M1 to M7 and 51 VDD and 51 VSS shapes on M8 and M9;
+the mbist views have the arcs of func; the four SDC files read no script and
+name no machine path. The check ends ``VIEWS CHECK FAIL`` with 4 misses, all at
+outputs: func and capture, 19.69 ps at SS on 16 ports and 25.54 ps at FF on
+17, worst at ``scan_out[11]`` (setup 248.0 ps flat, 267.7 ps through the
+abstract, at SS); inputs agree exactly, and the shift views pass (3.32 ps at SS
+and 3.59 ps at FF at most). Output hold is not compared (flat worst 84.4 ps at
+SS and 31.1 ps at FF, at ``scan_out[5]``), and the reset pins' setup is waived
+as below (flat 856.6 to 899.9 ps at SS, abstract 1,174.1 to 1,253.2 ps). ``make
+views-top`` placed the r25f abstract and routed 15 of 15 of its pins with 0
+detailed routing markers.
+
 Two comparisons are not made, and the check prints both with their figures:
 
 * Hold at outputs. The model has only late clock-to-output arcs, so the
@@ -287,7 +304,7 @@ Not done
 * The Liberty views have no ``pg_pin`` groups and no power data.
 * The supply pins were not routed to in the top level, and no chip grid was
   placed over them.
-* The figures in this document are r22e's unless r23e or r24f is named. r23e's
-  routed database carries the ECO's routing markers; r24f's passes every
-  sign-off check but the outline goal and is not signed off, and the views
-  check misses on output arcs in all three builds.
+* The figures in this document are r22e's unless r23e, r24f or r25f is named.
+  r23e's routed database carries the ECO's routing markers; r24f's and r25f's
+  pass every sign-off check but the outline goal and are not signed off, and
+  the views check misses on output arcs in all four builds.

@@ -31,3 +31,6 @@ r23s,2026-12-25,6737222,probe of r23e's 6_final.odb,+12.0 at g_mt[3] (worst else
 r24,2026-12-25,6737222,5_route (routed),-25.3 (flow),-575 (flow),"-12.1 (flow, FF)",0,0,8845.1 cells + 7820.4 macros (after its ECO),not measured,46.4,"REGIONS 20; clean make signoff from a fresh clone of 6737222 with build/ on an empty folder; a1a50af (flow/eco.tcl only) and 0cd8ac2 (records and pending) fast-forwarded before the ECO stage; synthesis netlist, placed and tree databases equal r23's bit for bit (1,769 leaf delay buffers, clk_fab spread 28.3 ps at SS at the tree stage, tree-stage setup -8.5 ps, hold +13.2 ps); global route without overflow, detailed route 0 markers (45 minutes on 8 threads); figures at extracted parasitics from its ECO's first report; runs/r24_closure.rst"
 r24e,2026-12-25,a1a50af,6_final (GDS),-7.4,-10,"+3.5 (FF, every mode)",0,0 (routing 6 of 6 items; drc and lvs pass),8845.1 cells + 7820.4 macros,58891 placed (47704 synthesised),46.4,"REGIONS 20; ECO stage of r24 (make signoff): 2 clock gates sized up; setup round 1 sized and swapped Vt on 206 cells (-7.6 ps at extracted parasitics), useful skew on u_walk.g_mt[2] and g_mt[3] (29 parts, +7.4 ps), round 2 no gain; 169 + 19 hold buffers, 43 slew buffers; routed along r24's guides, 0 markers; ECO's own figure after routing +1.4 ps; whole sign-off run with --record: SIGNOFF FAIL, 25 passed, failed slack only (setup -7.4 ps SS on 3 endpoints, tu_ar_ready to u_ar_ingress.free_one_q behind ECO hold buffer hold19263), goals open (outline); hold +3.5 ps, clock slew 49.1 ps TT, port skew 40.5 ps, electrical met, power 63.2 mW, IR 1.79% (2.99% VDD / 2.73% VSS at 1.25 times the stated load, derived); mutants 26 of 30 and 19 of 20, coverage 98.2% / 95.2%; project checks: SLVT 8.75%, floorplan and scan targets met, clk_fab skew 75.1 ps SS / 64.1 ps FF (MISS), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9; runs/r24_closure.rst"
 r24f,2026-12-25,eb1366f,6_final (GDS),+6.5,0,"+1.7 (FF, every mode)",0,0 (routing 6 of 6 items; drc and lvs pass),8855.2 cells + 7820.4 macros,58994 placed (47704 synthesised),46.5,"REGIONS 20; second ECO pass, on r24e's routed database (make eco FLOW_VARIANT=r24f ECO_FROM=r24e in the clean clone, then make signoff-run and signoff-checks): 11 slew buffers, 4 + 42 hold buffers, 67 cells sized (54 Vt), useful skew on u_aw_ingress.g_slot[5..7] and u_walk.g_mt[3] (46 parts); repair +6.9 ps setup, flow figure once routed +6.5 ps; whole sign-off run with --record: SIGNOFF OPEN, 26 passed, only the outline goal open (pending); setup +6.5 ps SS, hold +1.7 ps FF, shift setup +4.47 ns, clock slew 49.2 ps TT, port skew 41.8 ps, electrical met, power 63.4 mW, IR 1.79% (2.99% VDD / 2.73% VSS at 1.25 times the stated load, derived); mutants 26 of 30 and 19 of 20, coverage 98.2% / 95.2%; project checks: SLVT 8.84%, floorplan and scan targets met, clk_fab spread 87.4 ps SS / 69.9 ps FF (MISS), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9; views: check 4 misses on output arcs (19.69 ps SS, 25.54 ps FF), top level 15 of 15 pins routed; runs/r24_closure.rst"
+r25,2026-12-25,2c33866,5_route,"-25.3 (flow figure at extracted parasitics, read by the first ECO pass)",-574.5,-12.1 (flow figure),0,0,as r24 (same routed database),47704 synthesised,,"REGIONS 20; clean make signoff FLOW_VARIANT=r25 FLOW_CORES=8 from a fresh clone of 2c33866, build/ on an empty cache folder; 2a4df32 (bench, mutant proof and a Makefile target only, no flow input) fast-forwarded while the first ECO pass ran, before the sign-off run; synthesis netlist, placed, tree and routed databases equal r24's bit for bit; global route 0 overflow, detailed route 0 markers; 190 minutes end to end on 8 threads; runs/r25_release.rst"
+r25e,2026-12-25,2c33866,6_final (GDS),-6.5 (flow figure read by the second pass),-23.5,+3.4 (flow figure),0,0,,,,"REGIONS 20; first ECO pass of r25 with the current useful skew rule (it was not run this way in r24e): 2 clock gates sized up, 43 slew buffers, 169 + 24 hold buffers, 215 cells sized or swapped in Vt, useful skew on u_walk.g_mt[2] and g_mt[3] (29 parts) then g_mt[3] again (15 parts); repair figure +7.4 ps; own figure once routed +4.7 ps; no sign-off run of its own; runs/r25_release.rst"
+r25f,2026-12-25,2a4df32,6_final (GDS),+18.7,0,"+2.5 (FF, every mode)",0,0 (routing 6 of 6 items; drc and lvs pass),8856.6 cells + 7820.4 macros,58960 placed (47704 synthesised),46.5,"REGIONS 20; second ECO pass of make signoff: 10 slew buffers, 11 + 39 hold buffers, 34 cells sized or swapped in Vt, useful skew on u_aw_ingress.g_slot[5..7] and u_walk.g_mt[2] (45 parts); repair figure +5.8 ps, own figure once routed +16.6 ps; whole sign-off run with --record: SIGNOFF OPEN, 26 passed, only the outline goal open (pending); setup +18.7 ps SS (aw_valid to u_aw_ingress.ready_q), outputs +33.8 ps, shift +4.47 ns, hold +2.5 ps FF, clock slew 48.1 ps TT, port skew 26.4 ps, electrical met, power 63.37 mW, IR 1.79% VDD / 1.63% VSS (2.99% VDD / 2.73% VSS at 1.25 times the stated load, derived); mutants 27 of 30 and 19 of 20, coverage 98.2% / 95.2%; project checks: SLVT 8.78%, floorplan and scan targets met, clk_fab spread 91.1 ps SS / 68.6 ps FF (MISS), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9, drop at load pass; runs/r25_release.rst"

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "r24f"
+variant = "r25f"
 
 [files]
 synth = "build/flow/results/asap7/ssf/$variant/1_2_yosys.v"

@@ -9,74 +9,81 @@ a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
 ASAP7 at 1.066 GHz, with about 59,000 placed instances (47,704 synthesised cells) and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout, run r24f](runs/r24f_routing.png)
+![routed layout, run r25f](runs/r25f_routing.png)
 
-Routed layout of run r24f, the reference layout (the finish stage's picture):
-walk cache and banks 0 and 1 west, ingress, region check and results in the
-middle, banks 2 and 3 east. Each bank is a tag macro (top) and a data macro
-(full height) across a logic channel.
+Routed layout of run r25f, the layout of release 1.0 (the finish stage's
+picture): walk cache and banks 0 and 1 west, ingress, region check and results
+in the middle, banks 2 and 3 east. Each bank is a tag macro (top) and a data
+macro (full height) across a logic channel.
 
 ## Targets and results
 
-Figures come from run r24f unless another run is named. r24 is a clean `make
-signoff FLOW_VARIANT=r24` from a fresh clone of commit 6737222 (commit a1a50af,
-which changes `flow/eco.tcl` only, fast-forwarded before the ECO stage); r24e
-is its first ECO pass; r24f is the second ECO pass on r24e, run in the same
-clone at commit eb1366f with `make eco`, then its whole sign-off run with its
-record and the project's checks (`runs/r24_closure.rst`). `make signoff` now
-runs both passes; one clean `make signoff` of a single commit with both passes
-has not been run yet. The sign-off figures are in `runs/signoff.csv`. Figures
-that rest on the fakeram models (typical view only: timing through the macros,
-power, IR drop) are estimates.
+Figures come from run r25f unless another run is named. r25 is one clean `make
+signoff FLOW_VARIANT=r25 FLOW_CORES=8` from a fresh clone of commit 2c33866
+with `build/` on an empty folder: synthesis to detailed routing (r25), the
+first ECO pass (r25e), the second (r25f), the whole sign-off run with its
+record and the project's checks, 190 minutes on 8 threads. The clone was
+fast-forwarded to commit 2a4df32 during the first ECO pass; that commit
+changes the bench, a proof and a Makefile target only, no input of the flow,
+so the sign-off run and the checks ran at 2a4df32 (run records, Release run).
+The synthesis netlist and the routed database are bit for bit those of r24.
+The sign-off figures are in `runs/signoff.csv`. Figures that rest on the
+fakeram models (typical view only: timing through the macros, power, IR drop)
+are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r24f whole sign-off run, bench `test=hits` |
-| longest hit, port to port | <= 8 cycles | 8 | r24f, bench `test=hits` |
-| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r24f, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: 9 of 9 pass |
-| line and branch coverage | 90% | 98.2% lines, 95.2% branches | r24f (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r24f (also in CI) |
-| size | about 50,000 instances | 58,994 placed, 47,704 synthesised | r24f |
-| scan chains | 12, within 2% | 12 chains of 788 to 789, shift passes on the final netlist | r24f, `make scan-shift` |
-| utilization at first placement | 53% | 43.0% (open, DR-9); 46.5% routed | CI placement of commit 3ce35c1; r24f |
-| outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r24f |
-| SLVT share | <= 28% of cells | 8.84% | r24f, `make check-slvt` |
-| global route | no overflow | 0 | r24 |
-| clock spread, clk_fab at SS (project's check) | 30 ps | 87.4 ps (28.3 ps at the tree stage, 75.1 ps routed before the ECO's useful skew) | r24f, `flow/check_clocks.tcl` |
-| clock port skew | <= 46.9 ps | 41.8 ps | r24f |
-| clock slew at TT | <= 60 ps | 49.2 ps | r24f |
-| routed setup slack at SS, func/mbist/capture | >= 0 | +6.5 ps; outputs +37.4 ps; shift +4.47 ns | r24f |
-| routed hold slack, every mode | >= 0 | +1.7 ps (FF) | r24f |
-| electrical slew and capacitance | <= 320 ps | met (271.2 ps at SS) | r24f |
-| routing and DRC markers | 0 beyond stock | 0; routing, drc and lvs pass | r24f |
-| static IR drop at the workload | <= 2.4% | 1.79% (12.5 mV at 63.4 mW, estimate) | r24f |
-| static IR drop at 1.25 times the stated load | <= 3% | 2.99% VDD, 2.73% VSS (derived, estimate) | r24f, `make ir-at-load` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, the outline goal open | r24f whole sign-off run |
+| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r25f whole sign-off run, bench `test=hits` |
+| longest hit, port to port | <= 8 cycles | 8 | r25f, bench `test=hits` |
+| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r25f, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: 9 of 9 pass |
+| line and branch coverage | 90% | 98.2% lines, 95.2% branches | r25f (also in CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r25f (also in CI) |
+| size | about 50,000 instances | 58,960 placed, 47,704 synthesised | r25f |
+| scan chains | 12, within 2% | 12 chains of 788 to 789, shift passes on the final netlist | r25f, `make scan-shift` |
+| utilization at first placement | 53% | 43.0% (open, DR-9); 46.5% routed | CI placement of commit 3ce35c1; r25f |
+| outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r25f |
+| SLVT share | <= 28% of cells | 8.78% | r25f, `make check-slvt` |
+| global route | no overflow | 0 | r25 |
+| clock spread, clk_fab at SS (project's check) | 30 ps | 91.1 ps (28.3 ps at the tree stage, 75.1 ps routed before useful skew in r24e) | r25f, `flow/check_clocks.tcl` |
+| clock port skew | <= 46.9 ps | 26.4 ps | r25f |
+| clock slew at TT | <= 60 ps | 48.1 ps | r25f |
+| routed setup slack at SS, func/mbist/capture | >= 0 | +18.7 ps; outputs +33.8 ps; shift +4.47 ns | r25f |
+| routed hold slack, every mode | >= 0 | +2.5 ps (FF) | r25f |
+| electrical slew and capacitance | <= 320 ps | met (268.3 ps at SS) | r25f |
+| routing and DRC markers | 0 beyond stock | 0; routing, drc and lvs pass | r25f |
+| static IR drop at the workload | <= 2.4% | 1.79% (12.5 mV at 63.4 mW, estimate) | r25f |
+| static IR drop at 1.25 times the stated load | <= 3% | 2.99% VDD, 2.73% VSS (derived, estimate) | r25f, `make ir-at-load` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, the outline goal open | r25f whole sign-off run |
 
 ## Status
+
+Release 1.0 is made from commit 2a4df32 and run r25f, and is not signed off
+(release note): its sign-off run ends SIGNOFF OPEN, and only SIGNOFF PASS
+signs off.
 
 Closed: specification and interface specification (`doc/`), design review
 table, Murphi models of the messages and the bank pipeline (`make model`),
 Python reference model and its tests, full RTL, a twelve-run self-checking
-testbench that passes with 26 of 30 mutants caught, synthesis, floorplan and
+testbench that passes with 27 of 30 mutants caught, synthesis, floorplan and
 placement, scan insertion and stitching, clock trees with split and balanced
 clock gates, routing, the two ECO passes (setup in rounds at new extractions,
-useful skew on clock gates) and the GDS, setup and hold in all four modes at
-SS and FF, routing, DRC and LVS, the shift simulation, the four-state reset
-check and MBIST through the TAP on the final netlist, the drop at the stated
-load, the hand-off views (built from r24f; the check misses on output arcs),
-test procedures and integration notes.
+useful skew on clock gates) and the GDS, one clean `make signoff` with both
+passes (r25), setup and hold in all four modes at SS and FF, routing, DRC and
+LVS, the shift simulation, the four-state reset check and MBIST through the
+TAP on the final netlist, the drop at the stated load, the hand-off views
+(built from r25f; the check misses on output arcs), test procedures and
+integration notes.
 
 Open: the outline goal that the 84 um macro rules out in a 5:1 die (in
-`signoff/pending`), the project's 30 ps clk_fab spread target (87.4 ps, in
+`signoff/pending`), the project's 30 ps clk_fab spread target (91.1 ps, in
 `signoff/pending` with its three attempts), the views check on output
-clock-to-output arcs (19.7 ps at SS, 25.5 ps at FF, `doc/views.rst`), five
-surviving mutants without a better test (`runs/r24_closure.rst`), and one
-clean `make signoff` of a single commit with both ECO passes. The design is
-not signed off: its sign-off run ends SIGNOFF OPEN, and only SIGNOFF PASS
-signs off. Release 1.0 has not been made (`doc/release.rst`). Acceptance of
-the abstract in the top-level floorplan is the translation-unit owner's and is
-awaited; this repository claims nothing about it.
+clock-to-output arcs (19.7 ps at SS, 25.5 ps at FF, views notes), and
+four surviving mutants: one proved to change no output by `make
+mutant-proof`, one that a new directed test reaches and still passes, and two
+that change only the BIST's start time, each with its reason in
+the run records (Release run). Acceptance of the abstract in the top-level floorplan
+is the translation-unit owner's and is awaited; this repository claims
+nothing about it.
 
 ## RTL freeze
 
@@ -84,7 +91,7 @@ The RTL is frozen as of commit `2334584`: two reasoned changes after the freeze
 at `2f799a5` (design review, DR-22 and DR-23) split the register file's read
 into three stages and open the walk unit's hand-over gates from a flop, for the
 setup paths of r22e; each was read against the specification for hazards
-before the run. `rtl/` has not changed since, and r23 and r24 were built from it. A
+before the run. `rtl/` has not changed since, and r23, r24 and r25 were built from it. A
 later RTL change needs a reason from a report, a review or a failing test.
 Areas of the first placement of the frozen RTL (r20c, `flow/check_floorplan.py`):
 cells 7,620.8 um2 (49,199 cells), macros 7,820.4 um2, core 36,209.7 um2 (die
@@ -95,14 +102,15 @@ stays as it is (design review, DR-9).
 
 | command | what it does |
 |---|---|
-| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants), the model tests, the flow through global placement, the early sign-off of the placed database and the floorplan and scan check |
+| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants), the mutant proof, the model tests, the flow through global placement, the early sign-off of the placed database and the floorplan and scan check |
 | `make bench` | the testbench through the sign-off command |
 | `make mutants` | bench, line and branch coverage and mutants through the sign-off command |
+| `make mutant-proof` | the proof that the surviving mutant at `rtl/ssf_mbist.sv` line 106 changes no output, and the same proof failing on a different edit there (`tests/mutants/`) |
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make cts route finish` | clock trees, global and detailed routing, fill and the GDS (`FLOW_VARIANT` names the run folder) |
 | `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`: setup in rounds of sizing and Vt swaps with a new extraction after each, useful skew on clock gates by `flow/eco_skew.tcl`, hold and slew), routing along A's guides, fill and the GDS as run B |
-| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the whole sign-off run on Af with its record, then the layout checks, shift, four-state and TAP MBIST on Af's final netlist and the drop at the stated load (`flow/ir_at_load.py`); outside CI, about four hours on 8 threads |
+| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the whole sign-off run on Af with its record, then the layout checks, shift, four-state and TAP MBIST on Af's final netlist and the drop at the stated load (`flow/ir_at_load.py`); outside CI, 190 minutes on 8 threads in r25 |
 | `make tree-report FLOW_VARIANT=A` | clock arrival spread, clock slew and gate-enable slack of A's tree-stage database at SS and TT |
 | `make ir-at-load` | static drop at 1.25 times the stated load, derived from a whole sign-off run's drop and instance powers (`tests/ir_at_load_fails.sh` is its negative test) |
 | `make layout-checks`, `make check-clocks`, `make check-slvt` | clock skew and insertion delay per domain, SLVT share, floorplan, utilization, areas and chains of the final layout |
@@ -114,7 +122,7 @@ stays as it is (design review, DR-9).
 Tools this project needs, all installed on the machine: the `signoff`
 command (the project's sign-off, which only a SIGNOFF PASS signs off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
-read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout, Python 3 with pytest
+read_slang, SymbiYosys with ABC (`make mutant-proof`), Verilator, Icarus Verilog, OpenROAD, KLayout, Python 3 with pytest
 (`requirements-dev.txt`), and rumur from Debian for `make model`. `build/` holds
 every result and may be a link to a cache folder.
 
