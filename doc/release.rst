@@ -21,8 +21,9 @@ Release
        the bench, ``tests/mutants/`` and one Makefile target, and no input of
        synthesis, the flow, the ECO or the layout checks, so every stage of
        the run is what 2a4df32 gives (run records, Release run). Later commits
-       change records, documents, the pending list's figures and the sign-off
-       configuration's default run name only.
+       change records, documents, the pending list's figures, the sign-off
+       configuration's default run name, and how make decides which stage to
+       redo (content stamps in place of file dates); no stage's commands.
    * - RTL
      - frozen at commit 2334584 (README, RTL freeze)
    * - run

@@ -20,26 +20,37 @@ ORFS_BASE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
 ORFS = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_BACK = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE_BACK)"
 
+# Stages are redone when the content of their inputs changes, not their dates: each committed input has a stamp
+# holding its MD5 sum, rewritten only when the sum changes, and the stages depend on the stamps. A checkout or a
+# touch that leaves a file's content alone therefore redoes nothing; results still chain by date.
+STAMPS = build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ 2>/dev/null || md5sum $< > $@
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan place
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv) flow/config.mk
+$(FLOW_RESULTS)/1_2_yosys.v: $(call stamp,$(wildcard rtl/*.sv) flow/config.mk)
 	$(ORFS) do-yosys-canonicalize do-yosys
 
 # The flow SDC sources its pieces, which ORFS doesn't track, so a change to any of them refreshes its copy
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(wildcard constraints/*)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(call stamp,$(wildcard constraints/*))
 	cp constraints/ssf_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scan_swap.tcl flow/floorplan.py \
-    flow/pin_order.cfg flow/tapcell.tcl flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call stamp,flow/scan_swap.tcl flow/floorplan.py \
+    flow/pin_order.cfg flow/tapcell.tcl flow/pdn.tcl)
 	$(ORFS) do-2_1_floorplan
 	$(ORFS) run RUN_SCRIPT=flow/floorplan.py RUN_LOG_NAME_STEM=2_2_floorplan_macro
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,flow/scan_stitch.tcl flow/place_repair.tcl)
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=flow/floorplan.py RUN_LOG_NAME_STEM=3_tracks FLOORPLAN_STEP=tracks
 
@@ -49,34 +60,41 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/icg_split.tcl \
-    flow/clock_balance.tcl flow/flow_sdc.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,flow/cts_pre.tcl flow/cts_post.tcl \
+    flow/icg_split.tcl flow/clock_balance.tcl flow/flow_sdc.tcl)
 	$(ORFS_BACK) do-cts
 
 # The global route's layer capacities (flow/fastroute.tcl) are given to that stage alone, ahead of its routing: the
 # platform's FASTROUTE_TCL is read only at the floorplan
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,flow/fastroute.tcl)
 	$(ORFS_BACK) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/fastroute.tcl do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl flow/final_post.tcl
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(call stamp,flow/final_pre.tcl flow/final_post.tcl)
 	$(ORFS_BACK) do-finish do-gds
 
 # ECO on a routed run: FLOW_VARIANT starts from the routed database of ECO_FROM, is repaired at extracted
-# parasitics and has only the touched nets routed again (flow/eco.tcl), then the flow's fill, final stage and GDS
+# parasitics and has only the touched nets routed again (flow/eco.tcl), then the flow's fill, final stage and GDS.
+# It is skipped when its GDS exists and the MD5 sums of its inputs (the source's routed database, the ECO and
+# final-stage scripts, the flow configuration and the constraints) equal those it was made from.
 ECO_FROM ?=
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/ssf/$(ECO_FROM)
+ECO_INPUTS = flow/eco.tcl flow/eco_skew.tcl flow/final_pre.tcl flow/final_post.tcl flow/config.mk $(wildcard constraints/*)
 .PHONY: eco
 eco:
 	test -n "$(ECO_FROM)" && test -f $(ECO_SOURCE)/5_route.odb
-	mkdir -p $(FLOW_RESULTS)
+	@sums=$$(md5sum $(ECO_SOURCE)/5_route.odb $(ECO_INPUTS) | cut -d' ' -f1 | md5sum | cut -d' ' -f1); \
+	if test -f $(FLOW_RESULTS)/6_final.gds && test "$$(cat $(FLOW_RESULTS)/eco_inputs.md5 2>/dev/null)" = "$$sums"; then \
+	  echo "eco: $(FLOW_VARIANT) is up to date with its inputs ($$sums)"; exit 0; fi; \
+	set -e; rm -f $(FLOW_RESULTS)/eco_inputs.md5; mkdir -p $(FLOW_RESULTS); \
 	cp -p $(ECO_SOURCE)/1_* $(ECO_SOURCE)/2_* $(ECO_SOURCE)/3_* $(ECO_SOURCE)/4_cts.* $(ECO_SOURCE)/5_1_grt.* \
-	  $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc $(FLOW_RESULTS)/
-	$(ORFS_BACK) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ORFS_BACK) do-finish do-gds
+	  $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc $(FLOW_RESULTS)/; \
+	$(ORFS_BACK) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; \
+	$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	$(ORFS_BACK) do-finish do-gds; \
+	echo "$$sums" > $(FLOW_RESULTS)/eco_inputs.md5
 
 # Pre-route timing of a stage database in every sign-off mode, slow corner for setup
 TIMING_STAGE ?= 3_place

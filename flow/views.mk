@@ -46,26 +46,26 @@ views-files: $(VIEWS_FILES)
 $(VIEWS)/ssf.gds: $(VIEWS_RUN)/6_final.gds
 	cp $< $@
 
-$(VIEWS)/ssf.lef $(VIEWS)/ssf.v $(VIEWS)/ssf_pwr.v &: $(VIEWS_ODB) flow/views_layout.tcl
+$(VIEWS)/ssf.lef $(VIEWS)/ssf.v $(VIEWS)/ssf_pwr.v &: $(VIEWS_ODB) $(call stamp,flow/views_layout.tcl)
 	@$(call views_run,layout,VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
 	  $(VIEWS_OPENROAD) flow/views_layout.tcl)
 
 # Parasitics: the kit has one set of extraction rules, so the three corners' files differ only by the
 # Liberty read beside them
-$(VIEWS)/ssf_%.spef: $(VIEWS_ODB) flow/views_spef.tcl
+$(VIEWS)/ssf_%.spef: $(VIEWS_ODB) $(call stamp,flow/views_spef.tcl)
 	@$(call views_run,spef_$*,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_ODB=$(VIEWS_ODB) \
 	  VIEWS_RULES=$(call views_setting,RCX_RULES) VIEWS_SPEF=$@ $(VIEWS_OPENROAD) flow/views_spef.tcl)
 
 # Mode constraints, written at the slow corner, where the port budgets' reference pins are chosen
-$(VIEWS)/ssf_%.sdc $(VIEWS_WORK)/ssf_%_model.sdc: constraints/ssf_%.sdc $(VIEWS)/ssf_ss.spef \
-    $(wildcard constraints/*.tcl) flow/views_sdc.tcl
+$(VIEWS)/ssf_%.sdc $(VIEWS_WORK)/ssf_%_model.sdc: $(STAMPS)/constraints/ssf_%.sdc.md5 $(VIEWS)/ssf_ss.spef \
+    $(call stamp,$(wildcard constraints/*.tcl) flow/views_sdc.tcl)
 	@$(call views_run,sdc_$*,VIEWS_LIBS="$(VIEWS_LIBS_ss)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS)/ssf_ss.spef \
 	  VIEWS_MODE=$* VIEWS_SDC=$(VIEWS)/ssf_$*.sdc VIEWS_MODEL_SDC=$(VIEWS_WORK)/ssf_$*_model.sdc \
 	  $(VIEWS_OPENROAD) flow/views_sdc.tcl)
 
 # Liberty abstract of mode $(2) at corner $(3), written into folder $(1)
 define views_model
-$(1)/ssf_$(2)_$(3).lib: $(VIEWS_WORK)/ssf_$(2)_model.sdc $(VIEWS)/ssf_$(3).spef $(VIEWS)/ssf.v flow/views_model.tcl
+$(1)/ssf_$(2)_$(3).lib: $(VIEWS_WORK)/ssf_$(2)_model.sdc $(VIEWS)/ssf_$(3).spef $(VIEWS)/ssf.v $(call stamp,flow/views_model.tcl)
 	@$$(call views_run,model_$(2)_$(3),VIEWS_LIBS="$$(VIEWS_LIBS_$(3))" VIEWS_NETLIST=$(VIEWS)/ssf.v \
 	  VIEWS_SPEF=$(VIEWS)/ssf_$(3).spef VIEWS_MODEL_SDC=$(VIEWS_WORK)/ssf_$(2)_model.sdc \
 	  VIEWS_LIB_NAME=ssf_$(2)_$(3) VIEWS_LIBERTY=$$@ $$(VIEWS_STA) flow/views_model.tcl)

@@ -13,9 +13,10 @@ What was run
 * While the first ECO pass was running, the clone was fast-forwarded to 2a4df32. That commit changes the bench
   (``tb/ssf_tb_tests.svh``), adds ``tests/mutants/`` and adds the ``mutant-proof`` target to the Makefile; it
   changes no file that synthesis, the flow, the ECO or the layout checks read (``git diff --stat 2c33866
-  2a4df32`` lists those five files only). The sign-off run and the project's checks therefore ran at 2a4df32,
-  and every layout figure is the same as a run of 2a4df32 would give, since the flow's stages are redone only
-  when their inputs' content changes.
+  2a4df32`` lists those five files only). The sign-off run and the project's checks therefore ran at 2a4df32.
+  Git rewrote only those five files, so no prerequisite of a flow stage changed in content or date, and every
+  layout figure is the one a run of 2a4df32 gives. (At that commit the flow's stages were still chained by file
+  dates; they depend on MD5 stamps of their inputs since the commit after the release.)
 * After it, in the same clone: ``make record-images``, ``make views``, ``make views-check`` and ``make
   views-top`` with ``FLOW_VARIANT=r25f``, and the two negative tests ``make scan-shift-cut`` and ``make
   tap-mbist-fault`` with ``DFT_DB`` set to r25f's final database.

@@ -124,7 +124,10 @@ command (the project's sign-off, which only a SIGNOFF PASS signs off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
 read_slang, SymbiYosys with ABC (`make mutant-proof`), Verilator, Icarus Verilog, OpenROAD, KLayout, Python 3 with pytest
 (`requirements-dev.txt`), and rumur from Debian for `make model`. `build/` holds
-every result and may be a link to a cache folder.
+every result and may be a link to a cache folder. A flow stage is redone when
+the content of one of its inputs changes (MD5 stamps in `build/stamps/`), not
+its date, and an ECO pass is skipped when the sums of its inputs equal those
+it was made from.
 
 ## Layout of the repository
 
