@@ -52,8 +52,15 @@ footprint-check-fails:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
+# Every mode's constraints on the placed database with ideal clocks, and their check failing on release 1.1's
+# shift constraints
+.PHONY: mode-check-placed
+mode-check-placed: place
+	$(MAKE) mode-check MODE_DB=$(PLACED_ODB) MODE_SPEF= MODE_OUT=build/modes/placed
+	$(MAKE) mode-check-fails MODE_DB=$(PLACED_ODB) MODE_SPEF=
+
 # Everything CI runs on a landing
-ci: mutants mutant-proof model-test footprint-check-fails place early check-floorplan
+ci: mutants mutant-proof model-test footprint-check-fails place early check-floorplan mode-check-placed
 
 clean:
 	rm -rf build/*

@@ -61,11 +61,12 @@ eco-swap:
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --record --out $(SIGNOFF_OUT)
 
-# Layout checks, then on the final netlist the shift through the twelve chains, the four-state reset check and
-# March C- started and read out through the TAP pins
+# Layout checks, every mode's constraints with every register clocked, then on the final netlist the shift through
+# the twelve chains, the four-state reset check and March C- started and read out through the TAP pins
 signoff-checks:
 	status=0; \
 	  $(MAKE) layout-checks FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	  $(MAKE) mode-check FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	  $(MAKE) scan-shift four-state tap-mbist DFT_DB=$(FINAL_ODB) || status=1; \
 	  $(MAKE) ir-stated-load FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	  exit $$status
@@ -102,3 +103,39 @@ layout-check-tests:
 	sh tests/check_clocks_fails.sh $(FLOW_VARIANT)
 	sh tests/check_routed_layers_fails.sh $(FINAL_ODB)
 	sh tests/ir_stated_load_fails.sh $(SIGNOFF_OUT) $(FINAL_ODB)
+	sh tests/check_modes_fails.sh $(FINAL_ODB) $(FINAL_SPEF)
+
+# Every committed mode's constraints as delivered, at SS and FF, on the database MODE_DB (with MODE_SPEF, or with
+# ideal clocks when it is empty): no clock arc stopped by a constant and no register clock pin without its active
+# edge (flow/check_modes.tcl). MODE_SDC_<mode> names another file for one mode, as its negative test does.
+MODE_DB = $(FINAL_ODB)
+MODE_SPEF = $(FINAL_SPEF)
+MODE_OUT = build/modes/$(FLOW_VARIANT)
+MODE_NAMES = func shift capture mbist
+$(foreach mode,func shift capture mbist,$(eval MODE_SDC_$(mode) ?= constraints/ssf_$(mode).sdc))
+MODE_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+.PHONY: mode-check
+mode-check:
+	test -f $(MODE_DB) || { echo "FAIL: mode-check: no database $(MODE_DB)"; exit 1; }
+	test -z "$(MODE_SPEF)" || test -f $(MODE_SPEF) || { echo "FAIL: mode-check: no parasitics $(MODE_SPEF)"; exit 1; }
+	rm -rf $(MODE_OUT) && mkdir -p $(MODE_OUT)
+	@libs_ss="$(VIEWS_LIBS_ss)"; libs_ff="$(VIEWS_LIBS_ff)"; \
+	for corner in ss ff; do for mode in $(MODE_NAMES); do \
+	  case $$mode in func) sdc="$(MODE_SDC_func)";; shift) sdc="$(MODE_SDC_shift)";; \
+	    capture) sdc="$(MODE_SDC_capture)";; mbist) sdc="$(MODE_SDC_mbist)";; esac; \
+	  libs=$$libs_ss; test $$corner = ff && libs=$$libs_ff; \
+	  MODE_LIBS="$$libs" MODE_DB=$(MODE_DB) MODE_SPEF="$(MODE_SPEF)" MODE_NAME=$$mode MODE_CORNER=$$corner \
+	    MODE_SDC=$$sdc timeout 1800 $(MODE_OPENROAD) flow/check_modes.tcl >$(MODE_OUT)/$${mode}_$$corner.log 2>&1 & \
+	done; wait; done
+	@status=0; for corner in ss ff; do for mode in $(MODE_NAMES); do \
+	  log=$(MODE_OUT)/$${mode}_$$corner.log; grep -h '^MISS' $$log; \
+	  line=$$(grep -h "^SSF MODE $$mode $$corner: " $$log); \
+	  if test -z "$$line"; then echo "SSF MODE $$mode $$corner: FAIL, no result (log $$log)"; tail -5 $$log; status=1; \
+	  else echo "$$line"; case "$$line" in *": PASS, "*) ;; *) status=1;; esac; fi; \
+	done; done; \
+	if test $$status -eq 0; then echo "MODE CHECK PASS"; else echo "MODE CHECK FAIL"; fi; exit $$status
+
+# The mode check must fail on release 1.1's shift constraints, which held scan_en at 1 on its port
+.PHONY: mode-check-fails
+mode-check-fails:
+	sh tests/check_modes_fails.sh $(MODE_DB) "$(MODE_SPEF)"

@@ -24,53 +24,13 @@ proc stopped_clock_arcs {} {
   return $found
 }
 
-# Clock gates stopped by a port constant
-# With a clock gate's test enable at 1 (scan_en in shift) this OpenSTA disables the gate's rising clock arc
-# (CLK GCLK constant SE=1), and the registers behind the gate lose their clock. The models therefore get the
-# constant on the port's other leaf loads (the scan flops' SE pins) instead. The gates' test enables then float, so
-# both falling clock arcs and the enable checks are timed, which widens late and early arcs and never narrows them.
-set held {}
-foreach edge [stopped_clock_arcs] {
-  foreach pin [$edge disabled_constant_pins] {
-    dict set held [get_full_name $pin] 1
-  }
-}
-
-set handle [open $::env(VIEWS_SDC)]
-set text [read $handle]
-close $handle
-foreach {line port} [regexp -all -inline -line {^set_case_analysis \S+ \[get_ports \{(\S+)\}\]$} $text] {
-  set leaves {}
-  set stops 0
-  set queue [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
-  while {[llength $queue]} {
-    set pin [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set instance [get_cells -of_objects $pin]
-    set cell [get_lib_cells -of_objects $instance]
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      set output [get_pins -of_objects $instance -filter "direction == output"]
-      lappend queue {*}[get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    } elseif {[dict exists $held [get_full_name $pin]]} {
-      incr stops
-    } else {
-      dict lappend leaves [sta::pin_sim_logic_value $pin] $pin
-    }
-  }
-  if {!$stops} {
-    continue
-  }
-  unset_case_analysis [get_ports $port]
-  dict for {leaf_value pins} $leaves {
-    set_case_analysis $leaf_value $pins
-    puts "$port: constant $leaf_value moved to [llength $pins] leaf loads, $stops clock gate pins left free"
-  }
-}
-
+# The delivered constraints are written as read, with nothing moved: a clock arc that a constant stops (an ICG whose
+# test enable is held at 1 passes no rising edge in this OpenSTA) leaves registers untimed, so it stops the views
+# here. constraints/ssf_shift.sdc puts scan_en's constant on the scan flops' SE pins for that reason.
 set stopped [stopped_clock_arcs]
 if {[llength $stopped]} {
   set edge [lindex $stopped 0]
-  error "[llength $stopped] clock arcs still stopped by a constant, first [get_full_name [$edge from_pin]] to\
+  error "[llength $stopped] clock arcs stopped by a constant, first [get_full_name [$edge from_pin]] to\
     [get_full_name [$edge to_pin]] by [lmap pin [$edge disabled_constant_pins] {get_full_name $pin}]"
 }
 
