@@ -27,7 +27,10 @@ signoff: $(FLOW_RESULTS)/5_route.odb
 # -0.66 ps at the same parasitics (aw_valid to u_aw_ingress.ready_q). So the mode constraints themselves are read at
 # SS on the second pass's final parasitics, each capture flop under the margin takes the SLVT flop of its size in
 # place, hold is read again at FF, and the flow's fill, final stage and GDS follow. Skipped like an ECO pass when its
-# inputs' sums are those it was made from.
+# inputs' sums are those it was made from. The stage is for setup only and repairs no hold: a swapped flop also
+# launches its scan chain link earlier (SDFHx1 clock to QN at FF about 45 ps in RVT, 32 ps in SLVT), which moves
+# that link's hold the wrong way, so hold is read after the swap in func, mbist and capture, and in shift by the
+# sign-off run.
 SWAP_MARGIN = 5
 SWAP_INPUTS = flow/eco_swap.tcl flow/final_pre.tcl flow/final_post.tcl flow/config.mk $(wildcard constraints/*)
 SWAP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
