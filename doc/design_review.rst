@@ -286,3 +286,68 @@ their ``+test=`` argument.
        mean insertion and the port registers' clock latency at SS and FF
        beside release 1.0's.
      - Release note, release 1.1, from the release run's clock report.
+   * - DR-29
+     - The shift constraints held ``scan_en`` at 1 on its port. The
+       constant reached the clock gates' test enables, and with an ICG's SE
+       at 1 this OpenSTA disables the gate's CLK to GCLK rising arc. Read as
+       delivered in an OpenSTA session, r26g's shift had 1,494 clock arcs
+       stopped and 6,817 of 9,506 register clock pins without their active
+       edge (6,816 on r25f), 11 of 12 scan outputs untimed, and
+       ``check_setup`` clean.
+     - high
+     - ``constraints/ssf_shift.sdc`` puts the constant on the scan flops'
+       SE pins, found by their cell, and leaves the gates' SE pins free, with
+       the action and its reason in a comment. The port budgets count from
+       the mean arrival of every register (332.1 ps at SS on r26g, where 1.1's
+       file gave 334.1 ps over the ungated ones). The sign-off command had
+       timed the gated registers in shift with 1.1's file as well: its shift
+       figures on r26g are the same with either file, except the 747 gate
+       enable checks that the free SE pins add (worst setup 4.057 ns at SS,
+       against 4.485 ns on a data pin before).
+     - Run record "Shift timing of r26g with the corrected constraints";
+       the release run's sign-off.
+   * - DR-30
+     - The check meant to catch a stopped clock passed on 1.1's shift
+       constraints: the views' constraints step moved the constant onto the
+       scan flops first and looked for stopped arcs after. It never counted
+       register clock pins without their active edge.
+     - high
+     - ``make mode-check`` (``flow/check_modes.tcl``) reads each committed
+       mode's constraints (func, shift, capture, mbist) as delivered at SS
+       and FF, counts clock-network arcs stopped by a constant and register
+       clock pins without the edge they act on (both edges for a latch), and
+       fails on any. It runs in ``make signoff`` on the final database and in
+       CI on the placed one. The views' constraints step moves nothing and
+       fails on a stopped arc.
+     - ``make mode-check`` on r26g and on the release run (0 and 0 in every
+       mode at SS and FF); ``tests/check_modes_fails.sh`` on 1.1's shift
+       constraints (r26g: 1,494 arcs and 6,817 registers at SS and FF; placed
+       database in CI: 326 arcs and 6,817 registers).
+   * - DR-31
+     - The plan gave expected shift hold misses to the last-miss stage, which
+       only swaps capture flops to SLVT and can only read hold; a swapped
+       flop also launches its chain link earlier (SDFHx1 clock to QN at FF
+       about 45 ps in RVT, 32 ps in SLVT).
+     - high
+     - A hold step of its own was to be added only if shift missed after
+       DR-32's listing. Nothing misses: every endpoint of r26g's shift has
+       positive setup and hold at SS and FF with the corrected constraints
+       (hold +22.7 ps at SS and +9.6 ps at FF), so no stage is added. The
+       last-miss stage's note says it repairs no hold.
+     - Run record "Shift timing of r26g with the corrected constraints";
+       the release run's sign-off.
+   * - DR-32
+     - The checks that shift adds were expected on chain links between gated
+       branches, but those links were already hold-checked in func, capture
+       and mbist. The new ones are between the three trees (the crossing
+       registers' D pins, whose hold check stays on at SE = 1) and at the
+       ports behind gates.
+     - medium
+     - The endpoints that shift newly times in an OpenSTA session were listed
+       on r26g at SS and FF by launching and capturing clock root before
+       anything was rebuilt: 14,987 new endpoints (21,677 against 6,690), none missing; the
+       worst new hold at a crossing is +72.5 ps at SS and +13.2 ps at FF
+       (clk_cfg to clk_fab). No D-pin crossing misses, so no shift-only hold
+       exception is written.
+     - Run record "Shift timing of r26g with the corrected constraints"
+       (listing by tree, scan ports, before and after).
