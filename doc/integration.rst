@@ -342,6 +342,21 @@ clocks, drivers, loads and budgets come from files that all four share.
      - scan_clk on all three pins
      - ``test_mode`` 1, ``scan_en`` 1, resets inactive
 
+In shift, ``ssf_shift.sdc`` does not hold ``scan_en`` at 1 on its port. It
+puts the constant on the SE pins of the 9,466 scan flops, found by their cell
+(``SDFH*``), and leaves the clock gates' SE pins free. With an ICG's SE held
+at 1 OpenSTA disables the gate's CLK to GCLK rising arc, so a shift session
+that holds the port would clock only the registers outside the gates and would
+still pass ``check_setup`` (release 1.1's file timed 6,690 of 21,677 shift
+endpoints in an OpenSTA session; design review, DR-29). A chip-level shift
+session with this timer must place the constant the same way: on the scan
+flops' SE pins, never on a path that reaches a clock gate. The gates' enable
+checks are then timed against the ``scan_en`` budget of half the test period,
+which is pessimistic for a pin the tester holds static; they give the worst
+shift setup. ``make mode-check`` counts, for every mode at SS and FF, the
+clock arcs that a constant stops and the registers without their active edge,
+and fails on any.
+
 In function, BIST and capture the four crossings (register request and
 acknowledge, BIST start and status) are bounded by ``set_max_delay 938
 -ignore_clock_latency`` with the hold check cut, since their clocks are

@@ -138,29 +138,28 @@ clock on all three clock pins and timed scan ports, so it has 3,987 arcs
 against func's 1,335. Note that ``write_timing_model`` repeats each shift arc
 for each of the three clock pins, since ``scan_clk`` is defined on all of them.
 
-Shift needs one change to its constraints before the models are written. Its
-SDC sets ``scan_en`` to 1, and the buffer tree of ``scan_en`` carries that
-constant to the SE pins of the 9,466 scan flops and to the test enable (SE) of
-every clock gate (747 ICGx4 and ICGx5 in r26g, 753 in r25f). A gate with SE
-at 1 passes the clock, but this OpenSTA then disables its rising clock arc
-(``report_disabled_edges``: ``CLK GCLK constant SE=1``). On r25f 6,816 of the
-9,506 register clock pins had no clock in shift, and 103 outputs (among them
-11 of the 12 scan outputs) and 336 inputs were untimed, flat and in the shift views alike. The third
-negative test below plants that state back on r26g's views.
+In shift, the buffer tree of ``scan_en`` reaches the SE pins of the 9,466
+scan flops and the test enable (SE) of every clock gate (747 ICGx4 and ICGx5
+in r26g, 753 in r25f). A gate with SE at 1 passes the clock, but this OpenSTA
+then disables its rising clock arc (``report_disabled_edges``: ``CLK GCLK
+constant SE=1``). Release 1.1's ``ssf_shift.sdc`` held ``scan_en`` at 1 on the
+port: on r25f 6,816 of the 9,506 register clock pins then had no rising clock
+in shift, and 103 outputs (among them 11 of the 12 scan outputs) and 336
+inputs were untimed, flat and in the shift views alike. Release 1.1's views
+step mended that in its own constraints, and the delivered file kept it.
 
-``flow/views_sdc.tcl`` therefore moves any port constant that disables a clock
-arc onto the port's other leaf loads, found through its buffers and inverters,
-before it writes the models' constraints. In shift the constant 1 thus sits on
-the 9,466 scan flops' SE pins, and the gates' SE pins are left free. Both
-falling clock arcs of each gate and its enable checks are then timed, which can
-widen the late and early arcs but never narrow them. The step fails if any
-clock arc is still disabled by a constant. Every register is then clocked in
-shift, all 12 scan outputs have arcs in the late and early views, and 18
-outputs and 123 inputs stay untimed (17 and 121 in func, where ``scan_en`` is
-0 and no gate is stopped). ``scan_en`` itself now has setup and hold arcs to
-the gates' SE pins. A top level that holds ``scan_en`` at 1 in shift ignores
-them. The delivered ``ssf_shift.sdc`` keeps the constant on the port, as
-sign-off reads it.
+Since release 1.2 the delivered ``ssf_shift.sdc`` puts the constant 1 on the
+scan flops' SE pins, found by their cell, and leaves the gates' SE pins free
+(design review, DR-29). ``flow/views_sdc.tcl`` writes the mode's constraints as
+read and moves nothing; it fails if any clock arc is disabled by a constant.
+Both falling clock arcs of each gate and its enable checks are then timed,
+which can widen the late and early arcs but never narrow them. Every register
+is clocked in shift, all 12 scan outputs have arcs in the late and early views,
+and 18 outputs and 123 inputs stay untimed in r26g's shift views (17 and
+121 in func, where ``scan_en`` is 0 and no gate is stopped).
+``scan_en`` itself has setup and hold arcs to the gates' SE pins; a top level
+that holds ``scan_en`` static in shift may ignore them. The third negative test
+below plants the port constant back on the views.
 
 Parasitics
 ----------
@@ -495,11 +494,11 @@ Not done
   17 fF on the north and south ports and 30 fF on the others, agreed within
   0.62 ps (run record "Output views of r25f"). r26g's views were not probed.
   Other loads rest on linear reading between the seven timed loads.
-* ``ssf_shift.sdc`` keeps ``scan_en`` at 1 on the port. Flat timing of the
-  block with it in this OpenSTA stops the clock gates, as described under
-  Timing abstracts. The shift port budgets' reference pin is chosen in that
-  state too. Whether it would move with the gates free, and how sign-off,
-  which reads the same SDC, times the gated registers, was not looked into.
+* Release 1.1's shift constraints chose the shift budgets' reference pin with
+  the gates stopped in an OpenSTA session (334.09 ps mean arrival at SS over
+  the ungated registers); with every register clocked it is 332.12 ps on the
+  same layout (run record "Shift timing of r26g with the corrected
+  constraints"). The sign-off command gave 332.1 ps with either file.
 * With the gates' SE pins free, the shift views also carry the gates' enable
   checks, which do not apply while SE is 1. A probe of r25f's views at SS
   found them behind the worst setup arc of 4 inputs (at least 4,617 ps of
