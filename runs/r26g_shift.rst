@@ -32,6 +32,13 @@ All on r26g's ``6_final.odb`` and ``6_final.spef`` as built by release 1.1's run
   ``--only`` does). Release 1.1's figures beside it come from the whole sign-off run of r26g (its
   ``report.json``).
 
+* ``flow/views_sdc.tcl`` (the views' constraints step) by hand on r26g in shift at SS, once with the corrected
+  file, whose models' constraints came out equal line for line (sorted) to those that release 1.1's views step
+  wrote after mending (9,466 SE pins held at 1), and once in a scratch clone with release 1.1's file as
+  ``constraints/ssf_shift.sdc``, where it stopped as it must: ``1494 clock arcs stopped by a constant, first
+  g_bank[0].u_bank.u_op_gate.u_icg/CLK to g_bank[0].u_bank.u_op_gate.u_icg/GCLK by
+  {g_bank[0].u_bank.u_op_gate.u_icg/SE}`` (exit 1).
+
 Not run: a rebuild (the release run of release 1.2 is recorded in "Release run of release 1.2"), TT in the
 project's own sessions (the sign-off run has it).
 

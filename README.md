@@ -110,7 +110,7 @@ stays as it is (design review, DR-9).
 
 | command | what it does |
 |---|---|
-| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants), the mutant proof, the model tests, the flow through global placement, the early sign-off of the placed database, the floorplan and scan check and the footprint check's negative test |
+| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants), the mutant proof, the model tests, the flow through global placement, the early sign-off of the placed database, the floorplan and scan check, the footprint check's negative test, and the mode check on the placed database with its negative test |
 | `make bench` | the testbench through the sign-off command |
 | `make mutants` | bench, line and branch coverage and mutants through the sign-off command |
 | `make mutant-proof` | the proof that the surviving mutant at `rtl/ssf_mbist.sv` line 106 changes no output, and the same proof failing on a different edit there (`tests/mutants/`) |
@@ -118,10 +118,11 @@ stays as it is (design review, DR-9).
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make cts route finish` | clock trees, global and detailed routing, fill and the GDS (`FLOW_VARIANT` names the run folder) |
 | `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`: setup in rounds of sizing and Vt swaps with a new extraction after each, useful skew on clock gates by `flow/eco_skew.tcl`, hold and slew), routing along A's guides, fill and the GDS as run B |
-| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 206 minutes to Af on 8 threads in r26, about 35 more for Ag and its checks |
+| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, the mode check, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 206 minutes to Af on 8 threads in r26, about 35 more for Ag and its checks |
 | `make tree-report FLOW_VARIANT=A` | clock arrival spread, clock slew and gate-enable slack of A's tree-stage database at SS and TT |
 | `make ir-stated-load FLOW_VARIANT=A` | static drop at 1.25 times the stated load, solved per rail on the map of a whole sign-off run's instance powers scaled by class, with the worst point's split by layer and a picture per rail (`flow/ir_stated_load.py`; `tests/ir_stated_load_fails.sh`, run by `make layout-check-tests`, is its negative test) |
 | `make footprint-check FLOW_VARIANT=A`, `make footprint-check-fails` | run A's LEF abstract against release 1.0's outline, pins and supply shapes (`flow/footprint_r25f.tsv`), and the check seen to fail on moved pins (in CI) |
+| `make mode-check` (`MODE_DB=...`, `MODE_SPEF=...`), `make mode-check-fails` | every committed mode's constraints (func, shift, capture, mbist) read as delivered at SS and FF: no clock arc stopped by a constant and no register clock pin without its active edge (`flow/check_modes.tcl`; the final database of `FLOW_VARIANT` by default, ideal clocks with an empty `MODE_SPEF`), and the check seen to fail on release 1.1's shift constraints (`tests/check_modes_fails.sh`) |
 | `make layout-checks`, `make check-clocks`, `make check-slvt` | clock skew and insertion delay per domain, SLVT share, floorplan, utilization, areas and chains of the final layout |
 | `make scan-shift`, `make four-state` (`DFT_DB=...`) | shift through the twelve chains, and the Icarus reset check, on a flow database (the newest placed one by default) |
 | `make tap-mbist`, `make tap-mbist-fault` (`DFT_DB=...`) | March C- started and read through the TAP pins of a netlist with the sequence of the test procedures, and the same with each macro faulted in turn |
