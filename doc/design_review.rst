@@ -321,8 +321,9 @@ their ``+test=`` argument.
        fails on a stopped arc.
      - ``make mode-check`` on r26g and on the release run (0 and 0 in every
        mode at SS and FF); ``tests/check_modes_fails.sh`` on 1.1's shift
-       constraints (r26g: 1,494 arcs and 6,817 registers at SS and FF; placed
-       database in CI: 326 arcs and 6,817 registers).
+       constraints (r26g: 1,494 arcs and 6,817 registers at SS and FF; r25f:
+       1,506 and 6,816; placed database in CI: 326 arcs and 6,817
+       registers).
    * - DR-31
      - The plan gave expected shift hold misses to the last-miss stage, which
        only swaps capture flops to SLVT and can only read hold; a swapped

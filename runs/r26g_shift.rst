@@ -62,8 +62,8 @@ Mode check
      - 0 of 9,506
 
 ``make mode-check``: MODE CHECK PASS; the negative test ends MODE CHECK FAIL at both corners, as it must. r26g has
-6,817 such registers; r25f, an earlier layout, had 6,816 (run record "Output views of r25f"). Where the extra one
-comes from was not looked into.
+6,817 such registers. The same negative run on r25f, release 1.0's layout, reads 1,506 arcs and 6,816 registers at
+SS and FF, the figure of the run record "Output views of r25f"; which register r26g adds was not looked into.
 
 What the sign-off command reads
 -------------------------------
