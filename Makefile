@@ -59,8 +59,21 @@ mode-check-placed: place
 	$(MAKE) mode-check MODE_DB=$(PLACED_ODB) MODE_SPEF= MODE_OUT=build/modes/placed
 	$(MAKE) mode-check-fails MODE_DB=$(PLACED_ODB) MODE_SPEF=
 
+# Stage outputs of two make signoff runs compared file by file, with tool-stamped dates set aside
+# (flow/compare_runs.py), and the comparison seen to fail on a moved shape, a changed value and a missing file
+COMPARE_A ?= build/flow/results/asap7/ssf
+COMPARE_B ?= build/flow/results/asap7/ssf
+.PHONY: compare-runs compare-runs-fails
+compare-runs:
+	test -n "$(VARIANT_A)" && test -n "$(VARIANT_B)"
+	$(PYTHON) flow/compare_runs.py $(COMPARE_A) $(VARIANT_A) $(COMPARE_B) $(VARIANT_B) --work=build/compare_runs
+
+compare-runs-fails:
+	sh tests/compare_runs_fails.sh
+
 # Everything CI runs on a landing
-ci: mutants mutant-proof model-test footprint-check-fails place early check-floorplan mode-check-placed
+ci: mutants mutant-proof model-test footprint-check-fails place early check-floorplan mode-check-placed \
+  compare-runs-fails
 
 clean:
 	rm -rf build/*

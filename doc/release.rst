@@ -100,6 +100,14 @@ Release
    * - r26g ``6_final.gds``
      - 335e428179cba3af6fa8b714f63d88f5
 
+To build release 1.1 again, check out 23f026f into an empty folder, link
+``build/`` to an empty folder, copy the locked limits in, and run ``make
+signoff FLOW_VARIANT=r26 FLOW_CORES=8``, then ``make views``, ``make
+views-check``, ``make views-top`` and ``make footprint-check`` with
+``FLOW_VARIANT=r26g``. That commit has release 1.1's shift constraints, which
+hold ``scan_en`` at 1 on its port, and no mode check. The thread count must
+stay at 8.
+
 Clock latency for the chip's tree
 ---------------------------------
 

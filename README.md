@@ -110,7 +110,7 @@ stays as it is (design review, DR-9).
 
 | command | what it does |
 |---|---|
-| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants), the mutant proof, the model tests, the flow through global placement, the early sign-off of the placed database, the floorplan and scan check, the footprint check's negative test, and the mode check on the placed database with its negative test |
+| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants), the mutant proof, the model tests, the flow through global placement, the early sign-off of the placed database, the floorplan and scan check, the footprint check's negative test, the mode check on the placed database with its negative test, and the run comparison's negative test |
 | `make bench` | the testbench through the sign-off command |
 | `make mutants` | bench, line and branch coverage and mutants through the sign-off command |
 | `make mutant-proof` | the proof that the surviving mutant at `rtl/ssf_mbist.sv` line 106 changes no output, and the same proof failing on a different edit there (`tests/mutants/`) |
@@ -126,6 +126,7 @@ stays as it is (design review, DR-9).
 | `make layout-checks`, `make check-clocks`, `make check-slvt` | clock skew and insertion delay per domain, SLVT share, floorplan, utilization, areas and chains of the final layout |
 | `make scan-shift`, `make four-state` (`DFT_DB=...`) | shift through the twelve chains, and the Icarus reset check, on a flow database (the newest placed one by default) |
 | `make tap-mbist`, `make tap-mbist-fault` (`DFT_DB=...`) | March C- started and read through the TAP pins of a netlist with the sequence of the test procedures, and the same with each macro faulted in turn |
+| `make compare-runs VARIANT_A=A VARIANT_B=B` (`COMPARE_A=`, `COMPARE_B=` results folders), `make compare-runs-fails` | the stage outputs of two `make signoff` runs (synthesis netlist, placed, tree, global and detailed route databases, and each of Ae, Af and Ag's final database, DEF, netlist, SPEF and GDS) by MD5 sum, and where the bytes differ by content without the dates that tools stamp in (`flow/compare_runs.py`) |
 | `make record-images FLOW_VARIANT=A` | the finish stage's pictures of run A, scaled into `runs/` |
 | `make views FLOW_VARIANT=A`, `make views-check`, `make views-top` (each check with its `-fails` target) | the hand-off views of run A in `build/views/A/` (GDS, LEF, netlists, SPEF, SDC, late and early Liberty), their check against the flat timing on both sides, and a top level that places and routes to the abstract (`doc/views.rst`) |
 
