@@ -2,6 +2,234 @@
 Stream security filter: releases
 ==========================================
 
+Release 1.2
+===========
+
+Release 1.2 is the layout of run r27g, built by one ``make signoff
+FLOW_VARIANT=r27 FLOW_CORES=8`` from a clean checkout of commit bcd819f with
+``build/`` on an empty folder, no fast-forward and nothing reused. It keeps
+release 1.0's footprint and the RTL frozen at 2334584 (``make
+footprint-check``: FOOTPRINT PASS). Its layout, netlists, parasitics and GDS
+are release 1.1's in content (below). It is **not signed off**: its sign-off
+run ends SIGNOFF OPEN on the outline goal, and only SIGNOFF PASS signs off.
+
+What changed, and why
+---------------------
+
+* Shift constraints. Release 1.1's ``constraints/ssf_shift.sdc`` held
+  ``scan_en`` at 1 on its port. The constant reached the clock gates' test
+  enables, and with an ICG's SE at 1 OpenSTA disables the gate's rising clock
+  arc, so an OpenSTA session reading the delivered file clocked only the
+  registers outside the gates (on r26g 6,817 of 9,506 register clock pins
+  without a rising edge; 6,690 of 21,677 shift endpoints timed). The file now
+  puts the constant on the scan flops' SE pins and leaves the gates' SE pins
+  free (design review, DR-29). The sign-off command had timed the gated
+  registers with either file: its shift hold and output figures are unchanged,
+  and its worst shift setup now lies on the gate enable checks that the free
+  SE pins add (run record "Shift timing of r26g with the corrected
+  constraints").
+* Mode check. ``make mode-check`` reads func, shift, capture and mbist as
+  delivered at SS and FF and fails on any clock arc stopped by a constant or
+  register clock pin without its active edge; it runs in ``make signoff`` and
+  in CI, and fails on release 1.1's shift file (DR-30). The views' constraints
+  step no longer moves constants and stops on a stopped arc.
+* No hold step. With every register clocked nothing misses in shift at SS or
+  FF, so no shift-only exception and no hold stage were added (DR-31, DR-32).
+
+Release
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commit
+     - bcd819f, one clean ``make signoff`` and the views after it in the same
+       clone, nothing changed while it ran
+   * - RTL
+     - frozen at commit 2334584
+   * - run
+     - ``make signoff FLOW_VARIANT=r27 FLOW_CORES=8``: r27 (routed base),
+       r27e and r27f (ECO passes), r27g (last-miss stage, one flop swapped);
+       190 minutes to r27f, 221 minutes to the end of the checks, on 8 threads
+   * - sign-off
+     - ``signoff run signoff/ssf.toml -D variant=r27g --record``: SIGNOFF OPEN,
+       26 checks pass, the outline goal open; record in ``runs/signoff.csv``
+   * - timing
+     - setup +2.1 ps at SS (func, mbist, capture), outputs +31.2 ps; shift
+       setup +4.057 ns at SS (a clock gate's enable check from the ``scan_en``
+       budget), shift outputs +4.468 ns; hold +9.6 ps at FF in every mode
+       (shift +22.7 ps at SS, +9.6 ps at FF, every register clocked); clock
+       slew 53.7 ps at TT; clk_fab port skew 38.4 ps against 46.9 ps
+   * - modes
+     - ``make mode-check``: MODE CHECK PASS, no clock arc stopped and all
+       9,506 register clock pins with their active edge in func, shift,
+       capture and mbist at SS and FF
+   * - power and IR drop (estimates)
+     - 62.96 mW at the workload; drop 1.21% VDD and 1.24% VSS against 2.4%; at
+       1.25 times the stated load (98.73 mW, 141 mA a rail) 2.10% VDD and 2.29%
+       VSS against 3%, from the bump pads as ideal sources
+   * - test
+     - 12 chains of 788 and 789 flops shift on the final netlist; TAP MBIST 9
+       of 9 macros pass; the four-state reset check passes; each negative test
+       fails as it must (test procedures)
+   * - bench
+     - 17 of 17 sign-off bench items; 27 of 30 mutants and 19 of 20 in
+       control logic caught; 98.2% of lines and 95.2% of branches
+   * - project checks
+     - SLVT 8.12%; floorplan and scan targets met; mode check; footprint of
+       release 1.0; drop at the stated load; views check; clock check MISS
+       (below)
+
+Reproduction of release 1.1
+---------------------------
+
+No input of synthesis, the flow, the ECO passes or the last-miss stage's
+script changed between release 1.1 and bcd819f, so r27 repeats r26 from
+scratch. ``make compare-runs`` compares every stage (run records, Release
+run of release 1.2). The synthesis netlist, placed and tree databases have
+release 1.1's MD5 sums. The first stage whose sum differs is global routing:
+from there on each database's bytes differ while the DEF that OpenROAD writes
+of it (every instance, net, wire and via) is equal, and the global route
+stage repeated on the same input gave yet another sum with the same content.
+The final DEFs and netlists are equal to the byte, the SPEF files differ only
+in their ``*DATE`` line and the GDS files only in their record dates. So the
+MD5 sums of release 1.1's databases from global routing on, and of its GDS,
+cannot be given again; its content is, and that closes release 1.1's open
+reproduction.
+
+.. list-table:: MD5 sums of release 1.2's run, beside release 1.1's
+   :header-rows: 1
+
+   * - file
+     - release 1.2 (r27)
+     - release 1.1 (r26)
+     - content
+   * - synthesis netlist ``1_2_yosys.v``
+     - c313466d186ad7eb42c4c4412e16f21d
+     - c313466d186ad7eb42c4c4412e16f21d
+     - same bytes
+   * - ``3_place.odb``
+     - a51a46108e7d41b832f28fc9f1909390
+     - a51a46108e7d41b832f28fc9f1909390
+     - same bytes
+   * - ``4_cts.odb``
+     - 4ef367d840a5d981181f8ecd4d09ed82
+     - 4ef367d840a5d981181f8ecd4d09ed82
+     - same bytes
+   * - ``5_1_grt.odb``
+     - 22e65ec75ca9ed957487d5829da43cdf
+     - c8cddd0b8ad94e9f0e950235d3aa1790
+     - same DEF
+   * - ``5_route.odb``
+     - 269322a97959fe3b4c9d4e081d461d3c
+     - b3bb3359109fb43606058c12f76c4b65
+     - same DEF
+   * - e ``6_final.odb``
+     - a8668514c770496ad31d8d05b2da1db0
+     - 54b432298d6d79ffbdb31456940b9fd3
+     - same DEF
+   * - f ``6_final.odb``
+     - f5d175e90dd3894b05cb3cc392508baa
+     - d6294c788f9649419d2c07a280dc69df
+     - same DEF
+   * - g ``6_final.odb``
+     - 1c83e8f40a6800dd66cb731daf8146db
+     - 63433ad27bfe0835dd5dcec1f91f87f3
+     - same DEF
+   * - g ``6_final.def``
+     - 310a52c6f59a851bbe5c9b6489c6e905
+     - 310a52c6f59a851bbe5c9b6489c6e905
+     - same bytes
+   * - g ``6_final.v``
+     - dbce38f8a1811db804bfc57992b16ed8
+     - dbce38f8a1811db804bfc57992b16ed8
+     - same bytes
+   * - g ``6_final.spef``
+     - 7e322d811faea7c69955a459ef65a8b1
+     - a129ae0a7f9160950ba8eba05e37b5eb
+     - same but ``*DATE``
+   * - g ``6_final.gds``
+     - 61a5aa9434c8cc321234053b8ba04dce
+     - 335e428179cba3af6fa8b714f63d88f5
+     - same but record dates
+
+To build release 1.2 again, check out bcd819f into an empty folder, link
+``build/`` to an empty folder, copy the locked limits in, run ``make signoff
+FLOW_VARIANT=r27 FLOW_CORES=8``, then ``make views``, ``make views-check``,
+``make views-top`` and ``make footprint-check`` with ``FLOW_VARIANT=r27g``.
+Compare with ``make compare-runs`` from a later commit; the MD5 sums of the
+databases from global routing on and of the GDS will differ, their content
+must not.
+
+Clock latency for the chip's tree
+---------------------------------
+
+Equal to release 1.1's, since the layout is. Mean insertion from the layout's
+clock check over every register; the port registers' mean clock arrival from
+sign-off's port skew item (func mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r26g), SS
+     - release 1.2 (r27g), SS
+     - release 1.1 (r26g), FF
+     - release 1.2 (r27g), FF
+   * - clk_fab mean insertion, every register
+     - 355.3 ps
+     - 355.3 ps
+     - 208.3 ps
+     - 208.3 ps
+   * - clk_fab, port registers (mean)
+     - 332.3 ps
+     - 332.3 ps
+     - 195.3 ps
+     - 195.3 ps
+   * - clk_cfg, port registers (mean)
+     - 311.0 ps
+     - 311.0 ps
+     - 179.6 ps
+     - 179.6 ps
+   * - tck, port registers (mean)
+     - 331.0 ps
+     - 331.0 ps
+     - 193.2 ps
+     - 193.2 ps
+   * - scan_clk, port registers in shift (mean)
+     - 332.1 ps
+     - 332.1 ps
+     - 195.1 ps
+     - 195.1 ps
+
+Views
+-----
+
+Built from r27g by ``make views FLOW_VARIANT=r27g`` in the release clone. Every
+Liberty view (late and early, func, capture and shift at SS and FF), the LEF,
+and the func, mbist and capture SDC equal release 1.1's to the byte; the
+shift SDC now carries the constant on the scan flops' SE pins.
+
+VIEWS_RESULTS_PLACEHOLDER
+
+Open items
+----------
+
+* Outline goal: 37,324.8 um2 against 30,450 um2 (design review, DR-9); in
+  ``signoff/pending``. This is why the verdict is OPEN.
+* Project clock check: clk_fab spread 69.0 ps at SS and 53.9 ps at FF against
+  the project's 30 ps (design review, DR-27); in ``signoff/pending``.
+* Setup margin: +2.1 ps at SS on aw_valid to ``u_aw_ingress.ready_q``.
+* The MD5 sums of the databases from global routing on are not repeatable
+  from run to run (their content is); which stored table differs was not
+  looked into.
+* Mutants: four survivors with their reasons (run records, Release run of
+  release 1.0).
+* Acceptance of the abstract in the top-level floorplan is the
+  translation-unit owner's and is awaited.
+
 Release 1.1
 ===========
 
@@ -178,6 +406,9 @@ Open items
   the project's 30 ps, widened on purpose by the useful skew that closes setup
   (design review, DR-27); in ``signoff/pending``.
 * A clean ``make signoff`` of 23f026f from scratch, to confirm the sums above.
+  Answered by release 1.2's run r27 (section Reproduction of release 1.1):
+  every stage's content is equal; the sums from global routing on, and of the
+  GDS, are not repeatable from run to run.
 * Setup margin: +2.1 ps at SS on aw_valid to ``u_aw_ingress.ready_q``, whose
   input budget counts from a register clocked 61 ps later than ``ready_q``.
 * Mutants: four survivors with their reasons (run records, Release run of

@@ -95,7 +95,9 @@ views-check: views
 	set -o pipefail; $(VIEWS_CHECK) --views $(VIEWS) | tee $(VIEWS_LOGS)/check.log
 
 # The check must reject an abstract with one pin renamed, an early view that carries the late arcs, and shift
-# timing in which scan_en holds the clock gates' test enables and so stops their clocks
+# timing in which scan_en holds the clock gates' test enables and so stops their clocks. In that last case the
+# shift budgets' reference register may itself sit behind a stopped gate; the check then cannot time the abstract
+# and names the flat figures in its miss.
 VIEWS_BAD = $(VIEWS_WORK)/bad
 VIEWS_BAD_EARLY = $(VIEWS_BAD)/early
 VIEWS_BAD_GATES = $(VIEWS_BAD)/gates
@@ -122,7 +124,7 @@ views-check-fails: views
 	! grep -q '^set_case_analysis .*get_pins' $(VIEWS_BAD_GATES)/ssf_shift_model.sdc
 	$(call expect_failure,$(VIEWS_CHECK) --views $(VIEWS_BAD_GATES) --work $(VIEWS_BAD_GATES) --modes shift --corners ss \
 	  --same,$(VIEWS_LOGS)/check_fails_gates.log)
-	grep -q '^MISS  shift ss flat: [1-9][0-9]* clock arcs stopped by a constant' $(VIEWS_LOGS)/check_fails_gates.log
+	grep -q '^MISS  .*shift ss flat: [1-9][0-9]* clock arcs stopped by a constant' $(VIEWS_LOGS)/check_fails_gates.log
 	grep -q '^VIEWS CHECK FAIL' $(VIEWS_LOGS)/check_fails_gates.log
 
 # Top-level floorplan with the abstract, the kit's technology LEF and the platform's cell LEFs

@@ -2,6 +2,7 @@
 
 import argparse
 import concurrent.futures
+import math
 import os
 import re
 import subprocess
@@ -469,8 +470,16 @@ def compare_view(arguments, mode, corner, plain):
 
     # Abstract in a wrapper, with the budgets moved from each reference pin to the port
     arrivals = {name: {"max": values[0], "min": values[1]} for name, values in flat["reference"].items()}
-    if any(value is None for entry in arrivals.values() for value in entry.values()):
-        raise RuntimeError("%s: a reference pin has no clock arrival" % label)
+    if any(value is None or not math.isfinite(value) for entry in arrivals.values() for value in entry.values()):
+        # A reference register behind a stopped clock gate has no arrival (OpenSTA gives -INF and INF), so the
+        # abstract cannot be timed; the flat clock figures say why
+        figures = flat["clocks"]
+        stopped = figures.get("stopped_arcs", ["?"])[0]
+        registers, unclocked = figures.get("register_clock_pins", ["?", "?"])[:2]
+        raise RuntimeError("%s: a reference pin has no clock arrival (%s); %s flat: %s clock arcs stopped by a "
+                           "constant, %s of %s register clock pins without a rising clock" %
+                           (label, ", ".join("%s %s" % (name, sorted(entry.values(), key=str)) for name, entry in
+                                             arrivals.items()), label, stopped, unclocked, registers))
     abstract_constraints = os.path.join(work, "abstract.sdc")
     dropped = abstract_sdc(sdc, commands, abstract_constraints, arrivals)
     netlist = os.path.join(work, "ssf_top.v")

@@ -18,5 +18,5 @@ ssf,period_ns,0.938
 ssf,power_mw,62.9645
 ssf,setup_slack_ns,0.002101
 ssf,synth_cells,47704
-ssf,timed_endpoints,83748
+ssf,timed_endpoints,84495
 ssf,wire_length_um,507570
