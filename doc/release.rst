@@ -212,7 +212,20 @@ Liberty view (late and early, func, capture and shift at SS and FF), the LEF,
 and the func, mbist and capture SDC equal release 1.1's to the byte; the
 shift SDC now carries the constant on the scan flops' SE pins.
 
-VIEWS_RESULTS_PLACEHOLDER
+* ``make views-check`` at bcd819f: VIEWS CHECK PASS (0 misses). In func,
+  capture and shift at SS and FF, inputs agree with flat timing exactly and
+  outputs within 0.22 ps, late and early; no clock arc stopped and every
+  register clock pin clocked in the flat netlist of every mode and corner.
+* ``make views-check-fails`` at bcd819f failed its third case: with
+  ``scan_en`` planted back on the port, the shift budgets' reference register
+  (chosen now with every register clocked) sits behind a stopped gate, so the
+  check stopped on a reference pin without arrival instead of printing the
+  stopped arcs that the target looks for. The check ended VIEWS CHECK FAIL,
+  as it must, but the target failed. Commit 8293e3b makes the check name the
+  flat clock figures in that miss and the target accept it (run records,
+  Release run of release 1.2).
+* ``make views-top``: 15 of 15 pins routed, 0 detailed routing markers.
+* ``make footprint-check``: FOOTPRINT PASS.
 
 Open items
 ----------

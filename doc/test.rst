@@ -7,7 +7,7 @@ the full clock and is started and read through the block's IEEE 1149.1 TAP on
 ``tck``. Scan covers the logic through twelve chains that a tester shifts at
 100 MHz and captures at speed on the functional clocks. The MBIST procedure
 and the scan shift were run as tests on the final gate-level netlist of run
-r26g, the reference layout of release 1.1, in its ``make signoff`` run, and
+r27g, the reference layout of release 1.2, in its ``make signoff`` run, and
 ``make scan-shift-cut`` and ``make tap-mbist-fault`` on the same final
 database after it; the outputs quoted here come from those runs. Scan capture has not
 been simulated.
@@ -185,7 +185,7 @@ every FAIL bit is 0. If DONE is still 0, step 7 is repeated from Run-Test/Idle
 The whole sequence is 220 ``tck`` cycles, 4.40 us at 50 MHz. A run itself
 takes about 2,600 clk_fab cycles: 2,560 for ten operations on each of 256
 rows, a few for the start synchronizer and the collar pipeline, and the wait
-for the macros to be granted. On r26g's netlist BUSY fell at most 2,627
+for the macros to be granted. On r27g's netlist BUSY fell at most 2,627
 clk_fab cycles after the START update (test below), so step 7 came about 870
 cycles after the end. The grant comes once the bank pipelines are empty, and
 a command in progress is finished first, so the 150 cycles of step 5 (3,198
@@ -206,13 +206,13 @@ table and ``tdo_en`` in every cycle are checked. Beside the TAP the test reads
 STATUS over the register port to time BIST_BUSY in clk_fab cycles. A register
 read takes about 45 clk_fab cycles, so the edges are known to that accuracy.
 
-On run r26g's final database (``make tap-mbist
-DFT_DB=build/flow/results/asap7/ssf/r26g/6_final.odb``):
+On run r27g's final database (``make tap-mbist
+DFT_DB=build/flow/results/asap7/ssf/r27g/6_final.odb``):
 
 .. code-block:: text
 
    sequence: 9 steps, 220 tck cycles, from the table 'MBIST sequence at the TAP pins' of test.rst
-   source: build/flow/results/asap7/ssf/r26g/6_final.odb
+   source: build/flow/results/asap7/ssf/r27g/6_final.odb
    tdo_en: matches the state model (high in the 26 Shift-IR and Shift-DR rows)
    TDO outside MBIST_STATUS: 0 of 15 documented bits differ
    MBIST_STATUS (step 7, first bit first): BUSY 0, DONE 1, FAIL[0:8] 000000000 (documented for a pass: 01000000000)
@@ -235,7 +235,7 @@ DFT_DB=build/flow/results/asap7/ssf/r26g/6_final.odb``):
 time with bit 0 of every word read from one macro's model stuck at 0 from the
 START update on, as the testbench's ``bist_fault`` run does on the RTL. Each
 run must read that macro alone as failing, and the target passes only when the
-test itself fails in all nine. On r26g's final database every faulted macro showed up in its own
+test itself fails in all nine. On r27g's final database every faulted macro showed up in its own
 FAIL bit (extract of the status lines):
 
 .. code-block:: text
@@ -275,7 +275,7 @@ The block has full scan with clock gating. Every positive-edge flop with a
 synchronous reset or none is an ASAP7 scan flop (SDFH), and every clock gate
 is an ICG whose test enable is ``scan_en``. The nine macros are not scanned and are covered by
 MBIST. Flops with an asynchronous clear are left off the chains, because no
-ASAP7 scan flop has one. In r26g these are 25 flops: the two stages of each of
+ASAP7 scan flop has one. In r27g these are 25 flops: the two stages of each of
 the fab and cfg reset synchronizers, and the TAP controller (16 state flops),
 its instruction register (4) and START.
 
@@ -325,7 +325,7 @@ adds half a cycle of hold and no shift cycle. ASAP7's scan flop has only a QN
 output, so each stage inverts, and ``scan_out`` is ``scan_in`` delayed by the
 chain length and inverted when that length is odd.
 
-.. list-table:: Chains of run r26g
+.. list-table:: Chains of run r27g
    :header-rows: 1
 
    * - chain
@@ -407,12 +407,12 @@ finds, for each chain, the one delay and polarity at which ``scan_out``
 repeats it. A chain passes when exactly one delay matches and its polarity
 agrees with the number of inverting stages. The chain lengths must also add up
 to every scan flop in the netlist. ``make scan-shift-cut`` opens one scan input
-in chain 5 and must see that chain fail. On run r26g's final database (``make
-scan-shift DFT_DB=build/flow/results/asap7/ssf/r26g/6_final.odb``):
+in chain 5 and must see that chain fail. On run r27g's final database (``make
+scan-shift DFT_DB=build/flow/results/asap7/ssf/r27g/6_final.odb``):
 
 .. code-block:: text
 
-   source: build/flow/results/asap7/ssf/r26g/6_final.odb
+   source: build/flow/results/asap7/ssf/r27g/6_final.odb
    9466 scan flops, pattern of 1736 bits, 11204 shift cycles
    chain  0: length 788, true at scan_out, PASS
    chain  1: length 789, inverted at scan_out, PASS
@@ -426,18 +426,29 @@ scan-shift DFT_DB=build/flow/results/asap7/ssf/r26g/6_final.odb``):
    chain  9: length 789, inverted at scan_out, PASS
    chain 10: length 789, inverted at scan_out, PASS
    chain 11: length 789, inverted at scan_out, PASS
-   lengths 788 to 789 (0.13% apart), 9466 of 9466 scan flops on passing chains, 97 s
+   lengths 788 to 789 (0.13% apart), 9466 of 9466 scan flops on passing chains, 76 s
    other sequential cells: 25 DFFASRHQNx1_ASAP7_75t_L, 6 DLLx1_ASAP7_75t_L, 746 ICGx4_ASAP7_75t_L, 1 ICGx5_ASAP7_75t_L
    12 passed, 0 failed
 
-On run r26g's final database ``make scan-shift-cut`` left the scan input of
+On run r27g's final database ``make scan-shift-cut`` left the scan input of
 flop 395 of chain 5 open and read ``chain  5: FAIL (no delay repeats the
 pattern)`` and ``11 passed, 1 failed``, as it must.
 
 The shift test is a zero-delay simulation, so it checks the connection and
 order of the chains but not their timing. Shift timing is signed off in shift
-mode, which r26g meets at every corner (hold +9.6 ps at FF, setup +4.47 ns at
-SS in the whole sign-off run).
+mode, with ``scan_en``'s constant on the scan flops' SE pins and the clock
+gates' SE pins free, so that every register is clocked (``make mode-check``;
+integration notes, Constraints by mode). r27g meets it at every corner in the whole sign-off
+run: hold +22.7 ps at SS and +9.6 ps at FF, with every one of the 9,506
+registers clocked; setup +4.06 ns at SS, at a clock gate's enable check from
+the ``scan_en`` budget; the scan ports within their 5 ns budgets against the
+test clock, counted from the mean clock arrival of every register (332.1 ps at
+SS). These are the figures a tester and the chip can rely on. Release 1.0 and
+1.1 quoted +4.47 ns of shift setup, and their delivered shift
+constraints clocked only the registers outside the gates in an OpenSTA
+session (2,689 of 9,506 on r26g, 2,690 on r25f); the sign-off command timed every register with them as well, and its
+shift hold and output figures are unchanged (run record "Shift timing of r26g
+with the corrected constraints").
 
 Capture
 -------
@@ -450,5 +461,5 @@ hold check. A pattern must
 therefore pulse one clock domain per capture, or mask the flops that capture
 from another domain. No capture pattern has been simulated on the netlist,
 because the project has no ATPG tool. Capture is covered only by its timing in
-sign-off, which r26g meets over function, BIST and capture modes together
+sign-off, which r27g meets over function, BIST and capture modes together
 (+2.1 ps of setup at SS, +9.6 ps of hold at FF).

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "r26g"
+variant = "r27g"
 
 [files]
 synth = "build/flow/results/asap7/ssf/$variant/1_2_yosys.v"

@@ -9,55 +9,57 @@ a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
 ASAP7 at 1.066 GHz, with about 59,000 placed instances (47,704 synthesised cells) and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout, run r26g](runs/r26g_routing.png)
+![routed layout, run r27g](runs/r27g_routing.png)
 
-Routed layout of run r26g, the layout of release 1.1 (the finish stage's
+Routed layout of run r27g, the layout of release 1.2 (the finish stage's
 picture): walk cache and banks 0 and 1 west, ingress, region check and results
 in the middle, banks 2 and 3 east. Each bank is a tag macro (top) and a data
-macro (full height) across a logic channel. Release 1.1 keeps release 1.0's
+macro (full height) across a logic channel. Release 1.2 keeps release 1.0's
 footprint (outline, macro sites, pins and the M8 and M9 supply shapes) and
-places its M5 straps every 2.16 um in place of 5.4 um.
+release 1.1's layout; its shift constraints clock every register.
 
 ## Targets and results
 
-Figures come from run r26g unless another run is named. r26 is `make signoff
-FLOW_VARIANT=r26 FLOW_CORES=8` from a clean clone of commit 449963c with
-`build/` on an empty folder: synthesis to detailed routing (r26), the first ECO
-pass (r26e), the second (r26f), 206 minutes on 8 threads. r26f's sign-off run
-missed setup by 0.66 ps on one endpoint, so the last-miss stage (r26g, one
-capture flop swapped to SLVT in place) was added in commit 23f026f and `make
-signoff` ran again in the same clone, which found r26 to r26f up to date by
-their content sums and ran only the new stage, the sign-off run and the checks
-(run records, Release run of release 1.1). A clean run of 23f026f from scratch
-has not been made. The sign-off figures are in `runs/signoff.csv`. Figures that
-rest on the fakeram models (typical view only: timing through the macros,
-power, IR drop) are estimates.
+Figures come from run r27g unless another run is named. r27 is one `make
+signoff FLOW_VARIANT=r27 FLOW_CORES=8` from a clean clone of commit bcd819f
+with `build/` on an empty folder, no fast-forward and nothing reused:
+synthesis to detailed routing (r27), the first ECO pass (r27e), the second
+(r27f), the last-miss stage (r27g), the whole sign-off run and the project's
+checks, 221 minutes on 8 threads; then the views, their check and the
+footprint check on r27g (run records, Release run of release 1.2). Every
+stage's content equals release 1.1's run r26 (`make compare-runs`): the
+synthesis, placed and tree databases to the byte, and from global routing on
+the same DEF, netlist, parasitics and GDS in databases whose bytes are not
+repeatable from run to run. The sign-off figures are in `runs/signoff.csv`.
+Figures that rest on the fakeram models (typical view only: timing through the
+macros, power, IR drop) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r26g whole sign-off run, bench `test=hits` |
-| longest hit, port to port | <= 8 cycles | 8 | r26g, bench `test=hits` |
-| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r26g, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: 9 of 9 pass |
-| line and branch coverage | 90% | 98.2% lines, 95.2% branches | r26g (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r26g (also in CI) |
-| size | about 50,000 instances | 58,688 placed cells, 47,704 synthesised | r26g, `make check-slvt` |
-| scan chains | 12, within 2% | 12 chains of 788 to 789, shift passes on the final netlist | r26g, `make scan-shift` |
-| utilization at first placement | 53% | 43.0% (open, DR-9); 46.4% routed | CI placement of commit 3ce35c1; r26g |
-| outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r26g |
-| footprint of release 1.0 | unchanged | outline, 1,015 signal pins (side, layer, rectangle, order) and 51 + 51 supply shapes equal | r26g, `make footprint-check` |
-| SLVT share | <= 28% of cells | 8.12% | r26g, `make check-slvt` |
-| global route | no overflow | 0 | r26 |
-| clock spread, clk_fab at SS (project's check) | 30 ps | 69.0 ps (53.9 ps at FF) | r26g, `flow/check_clocks.tcl` |
-| clock port skew | <= 46.9 ps | 38.4 ps | r26g |
-| clock slew at TT | <= 60 ps | 53.7 ps | r26g |
-| routed setup slack at SS, func/mbist/capture | >= 0 | +2.1 ps; outputs +31.2 ps; shift +4.48 ns | r26g |
-| routed hold slack, every mode | >= 0 | +9.6 ps (FF) | r26g |
-| electrical slew and capacitance | <= 320 ps | met (315.2 ps at SS) | r26g |
-| routing and DRC markers | 0 beyond stock | 0; routing, drc and lvs pass | r26g |
-| static IR drop at the workload | <= 2.4% | 1.21% VDD, 1.24% VSS (8.5 and 8.7 mV at 62.96 mW, estimate) | r26g |
-| static IR drop at 1.25 times the stated load | <= 3% | 2.10% VDD, 2.29% VSS (solved on the stated-load map, 98.73 mW, estimate) | r26g, `make ir-stated-load` |
-| output timing views against flat timing | 1 ps at inputs, 5 ps at outputs | late and early views within 0.3 ps in every mode and corner | r26g, `make views-check` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, the outline goal open | r26g whole sign-off run |
+| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r27g whole sign-off run, bench `test=hits` |
+| longest hit, port to port | <= 8 cycles | 8 | r27g, bench `test=hits` |
+| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r27g, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: 9 of 9 pass |
+| line and branch coverage | 90% | 98.2% lines, 95.2% branches | r27g (also in CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r27g (also in CI) |
+| size | about 50,000 instances | 58,688 placed cells, 47,704 synthesised | r27g, `make check-slvt` |
+| scan chains | 12, within 2% | 12 chains of 788 to 789, shift passes on the final netlist | r27g, `make scan-shift` |
+| utilization at first placement | 53% | 43.0% (open, DR-9); 46.4% routed | CI placement of commit 3ce35c1; r27g |
+| outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r27g |
+| footprint of release 1.0 | unchanged | outline, 1,015 signal pins (side, layer, rectangle, order) and 51 + 51 supply shapes equal | r27g, `make footprint-check` |
+| SLVT share | <= 28% of cells | 8.12% | r27g, `make check-slvt` |
+| global route | no overflow | 0 | r27 |
+| clock spread, clk_fab at SS (project's check) | 30 ps | 69.0 ps (53.9 ps at FF) | r27g, `flow/check_clocks.tcl` |
+| clock port skew | <= 46.9 ps | 38.4 ps | r27g |
+| clock slew at TT | <= 60 ps | 53.7 ps | r27g |
+| routed setup slack at SS, func/mbist/capture | >= 0 | +2.1 ps; outputs +31.2 ps | r27g |
+| shift, every register clocked | >= 0 at SS and FF | setup +4.06 ns at SS (a clock gate's enable check), outputs +4.47 ns; hold +22.7 ps at SS, +9.6 ps at FF | r27g; `make mode-check`: 9,506 of 9,506 register clock pins with their active edge in every mode at SS and FF |
+| routed hold slack, every mode | >= 0 | +9.6 ps (FF) | r27g |
+| electrical slew and capacitance | <= 320 ps | met (315.2 ps at SS) | r27g |
+| routing and DRC markers | 0 beyond stock | 0; routing, drc and lvs pass | r27g |
+| static IR drop at the workload | <= 2.4% | 1.21% VDD, 1.24% VSS (8.5 and 8.7 mV at 62.96 mW, estimate) | r27g |
+| static IR drop at 1.25 times the stated load | <= 3% | 2.10% VDD, 2.29% VSS (solved on the stated-load map, 98.73 mW, estimate) | r27g, `make ir-stated-load` |
+| output timing views against flat timing | 1 ps at inputs, 5 ps at outputs | late and early views within 0.22 ps in every mode and corner | r27g, `make views-check` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, the outline goal open | r27g whole sign-off run |
 
 Release 1.0 gave 2.99% VDD and 2.73% VSS at 1.25 times the stated load. That
 figure was derived from the workload's drop by one total-power ratio and is
@@ -65,11 +67,23 @@ superseded: the map at the stated load itself read 4.76% VDD on release 1.0's
 layout r25f (run records, Drop at the stated load on r25f), and the denser M5
 straps of release 1.1 bring it to 2.10%.
 
+Release 1.0 and 1.1 gave shift setup as +4.47 to +4.48 ns (run r25f and
+r26g). Those shift figures are superseded: their delivered shift constraints
+held `scan_en` at 1 on its port, which stops every clock gate's rising arc in
+OpenSTA, so a session reading the file clocked only the registers outside
+the gates (2,689 of 9,506 on r26g, 2,690 on r25f; 6,690 of 21,677 shift
+endpoints on r26g). The sign-off
+command timed every register with that file too, and its shift hold and
+output figures are unchanged; the worst shift setup now lies on the gates'
+enable checks, which the corrected file adds (run records, Shift timing of
+r26g with the corrected constraints; design review, DR-29 to DR-32).
+
 ## Status
 
-Release 1.1 is made from run r26g (release note) and is not signed off: its
-sign-off run ends SIGNOFF OPEN, and only SIGNOFF PASS signs off. Release 1.0
-(run r25f, commit 2a4df32) stays buildable from its own commit.
+Release 1.2 is made from run r27g at commit bcd819f (release note) and is not
+signed off: its sign-off run ends SIGNOFF OPEN, and only SIGNOFF PASS signs
+off. Release 1.1 (run r26g, commit 23f026f) and release 1.0 (run r25f, commit
+2a4df32) stay buildable from their own commits.
 
 Closed: specification and interface specification (`doc/`), design review
 table, Murphi models of the messages and the bank pipeline (`make model`),
@@ -77,21 +91,25 @@ Python reference model and its tests, full RTL, a twelve-run self-checking
 testbench that passes with 27 of 30 mutants caught, synthesis, floorplan and
 placement, scan insertion and stitching, clock trees with split and balanced
 clock gates, routing, the two ECO passes and the last-miss stage, the GDS,
-setup and hold in all four modes at SS and FF, routing, DRC and LVS, the shift
-simulation, the four-state reset check and MBIST through the TAP on the final
-netlist, the drop at the stated load on its own map, the hand-off views with
-late and early arcs and their check, the footprint check against release 1.0,
-test procedures and integration notes.
+setup and hold in all four modes at SS and FF with every register clocked in
+every mode (`make mode-check`), routing, DRC and LVS, the shift simulation,
+the four-state reset check and MBIST through the TAP on the final netlist,
+the drop at the stated load on its own map, the hand-off views with late and
+early arcs and their check, the footprint check against release 1.0, one
+release run from a clean checkout at one commit that reproduces release 1.1
+in content, test procedures and integration notes.
 
 Open: the outline goal that the 84 um macro rules out in a 5:1 die (in
 `signoff/pending`), the project's 30 ps clk_fab spread target (69.0 ps, in
-`signoff/pending`), a clean `make signoff` of commit 23f026f from scratch (the
-release run reused r26 to r26f from commit 449963c), and four surviving
+`signoff/pending`), the databases' MD5 sums from global routing on, which do
+not repeat from run to run although their content does, and four surviving
 mutants: one proved to change no output by `make mutant-proof`, one that a
 directed test reaches and still passes, and two that change only the BIST's
-start time, each with its reason in the run records (Release run). Acceptance
-of the abstract in the top-level floorplan is the translation-unit owner's and
-is awaited; this repository claims nothing about it.
+start time, each with its reason in the run records (Release run). The views'
+negative test needed a fix after the release commit (run records, Release run
+of release 1.2). Acceptance of the abstract in the top-level floorplan is the
+translation-unit owner's and is awaited; this repository claims nothing about
+it.
 
 ## RTL freeze
 
@@ -99,7 +117,7 @@ The RTL is frozen as of commit `2334584`: two reasoned changes after the freeze
 at `2f799a5` (design review, DR-22 and DR-23) split the register file's read
 into three stages and open the walk unit's hand-over gates from a flop, for the
 setup paths of r22e; each was read against the specification for hazards
-before the run. `rtl/` has not changed since, and r23 to r26 were built from it. A
+before the run. `rtl/` has not changed since, and r23 to r27 were built from it. A
 later RTL change needs a reason from a report, a review or a failing test.
 Areas of the first placement of the frozen RTL (r20c, `flow/check_floorplan.py`):
 cells 7,620.8 um2 (49,199 cells), macros 7,820.4 um2, core 36,209.7 um2 (die
@@ -118,7 +136,7 @@ stays as it is (design review, DR-9).
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make cts route finish` | clock trees, global and detailed routing, fill and the GDS (`FLOW_VARIANT` names the run folder) |
 | `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`: setup in rounds of sizing and Vt swaps with a new extraction after each, useful skew on clock gates by `flow/eco_skew.tcl`, hold and slew), routing along A's guides, fill and the GDS as run B |
-| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, the mode check, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 206 minutes to Af on 8 threads in r26, about 35 more for Ag and its checks |
+| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, the mode check, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 190 minutes to Af on 8 threads in r27, 221 to the end of Ag's checks |
 | `make tree-report FLOW_VARIANT=A` | clock arrival spread, clock slew and gate-enable slack of A's tree-stage database at SS and TT |
 | `make ir-stated-load FLOW_VARIANT=A` | static drop at 1.25 times the stated load, solved per rail on the map of a whole sign-off run's instance powers scaled by class, with the worst point's split by layer and a picture per rail (`flow/ir_stated_load.py`; `tests/ir_stated_load_fails.sh`, run by `make layout-check-tests`, is its negative test) |
 | `make footprint-check FLOW_VARIANT=A`, `make footprint-check-fails` | run A's LEF abstract against release 1.0's outline, pins and supply shapes (`flow/footprint_r25f.tsv`), and the check seen to fail on moved pins (in CI) |
