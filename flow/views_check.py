@@ -474,8 +474,9 @@ def compare_view(arguments, mode, corner, plain):
         # A reference register behind a stopped clock gate has no arrival (OpenSTA gives -INF and INF), so the
         # abstract cannot be timed; the flat clock figures say why
         figures = flat["clocks"]
-        stopped = figures.get("stopped_arcs", ["?"])[0]
-        registers, unclocked = figures.get("register_clock_pins", ["?", "?"])[:2]
+        count = (lambda value: "%d" % value if isinstance(value, (int, float)) and math.isfinite(value) else "?")
+        stopped = count(figures.get("stopped_arcs", [None])[0])
+        registers, unclocked = (count(value) for value in (figures.get("register_clock_pins", [None, None]) + [None])[:2])
         raise RuntimeError("%s: a reference pin has no clock arrival (%s); %s flat: %s clock arcs stopped by a "
                            "constant, %s of %s register clock pins without a rising clock" %
                            (label, ", ".join("%s %s" % (name, sorted(entry.values(), key=str)) for name, entry in

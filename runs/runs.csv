@@ -40,3 +40,7 @@ r26e,2026-12-26,449963c,6_final (GDS),-1.5 (flow figure),-1.5,+8.4 (flow figure)
 r26f,2026-12-26,449963c,6_final (GDS),-0.66 (sign-off; flow figure +8.7),-0.66,"+9.6 (FF, every mode)",0,0,,,,"REGIONS 20; second ECO pass: read +4.1 ps, ended at +5.3 ps (useful skew on u_aw_ingress.g_slot[7], 11 parts, 61 cells new or resized); whole sign-off run with --record: SIGNOFF FAIL, 25 passed, setup -0.66 ps at SS on aw_valid to u_aw_ingress.ready_q (func, mbist, capture), outline goal open; IR 1.21% VDD / 1.24% VSS, at 1.25 times the stated load 2.10% / 2.29% (make ir-stated-load); project checks: SLVT 8.12%, clk_fab spread 69.0 / 53.9 ps (MISS), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9; runs/r26_release.rst"
 r26g,2026-12-26,23f026f,6_final (GDS),+2.1,0,"+9.6 (FF, every mode)",0,0 (routing 6 of 6 items; drc and lvs pass),8831.1 cells + 7820.4 macros,58688 placed (47704 synthesised),46.4,"REGIONS 20; last-miss stage (make eco-swap, flow/eco_swap.tcl) on r26f: u_aw_ingress.ready_q swapped to SDFHx1_ASAP7_75t_SL in place, hold 9.58 ps at FF after; make signoff at 23f026f in the same clone found r26 to r26f up to date and ran the stage, the sign-off run and the checks; whole sign-off run with --record: SIGNOFF OPEN, 26 passed, only the outline goal open (pending); setup +2.1 ps SS, outputs +31.2 ps, shift +4.48 ns, hold +9.6 ps FF, clock slew 53.7 ps TT, port skew 38.4 ps, electrical met (315.2 ps), power 62.96 mW, IR 1.21% VDD / 1.24% VSS, at 1.25 times the stated load 2.10% / 2.29%; mutants 27 of 30 and 19 of 20, coverage 98.2% / 95.2%; project checks: SLVT 8.12%, floorplan and scan targets met, footprint of release 1.0 PASS, clk_fab spread 69.0 ps SS / 53.9 ps FF (MISS), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9, drop at the stated load pass; views check PASS (late and early, largest gap 0.22 ps); runs/r26_release.rst"
 r26g-shift,2026-12-26,ba8e23d,shift timing of r26g (no rebuild),,,,,,,,,"r26g's final database and extraction read in shift at SS and FF with release 1.1's and the corrected shift constraints: mode check 1,494 stopped clock arcs and 6,817 of 9,506 registers without their active edge before, 0 and 0 after (func, capture, mbist 0 and 0); project's session 6,690 endpoints timed before, 21,677 after, no miss (setup +4,057.33 ps SS at a clock gate's SE, hold +22.75 ps SS, +9.58 ps FF; worst new crossing hold +72.49 ps SS, +13.19 ps FF); sign-off --only timing on r26g with the corrected file: 8 of 8 timing checks pass, shift hold and output figures equal 1.1's, shift setup 4.057 ns (was 4.485 ns on a data pin), 747 gate enable checks added; no exception and no hold step needed; runs/r26g_shift.rst"
+r27,2026-12-26,bcd819f,5_route,+4.0 (flow figure after repair at global route),,+15.0 (flow figure),0,0,8831.1 cells + 7820.4 macros (r27g),47704 synthesised,,"REGIONS 20; release run of release 1.2: make signoff FLOW_VARIANT=r27 FLOW_CORES=8 from a clean clone of bcd819f, build/ on an empty cache folder, no fast-forward, nothing reused, no change while it ran; synthesis netlist, placed and tree databases equal to r26's to the byte; global route 0 overflow; detailed route 0 violations in 45 minutes, peak 27.8 GB; 78 minutes to the routed database; global route and routed databases' bytes differ from r26's with equal DEF (make compare-runs); runs/r27_release.rst"
+r27e,2026-12-26,bcd819f,6_final (GDS),-1.5 (flow figure),-1.5,+8.4 (flow figure),0,0,,,,"REGIONS 20; first ECO pass, content equal to r26e (DEF and netlist equal to the byte, SPEF but its date, GDS but its record dates); no sign-off run of its own; runs/r27_release.rst"
+r27f,2026-12-26,bcd819f,6_final (GDS),-0.66 (mode constraints at SS; flow figure +8.7),-0.66,+9.6 (FF),0,0,,,,"REGIONS 20; second ECO pass, content equal to r26f; the last-miss stage read -0.66 ps at SS on aw_valid to u_aw_ingress.ready_q, as on r26f; runs/r27_release.rst"
+r27g,2026-12-26,bcd819f,6_final (GDS),+2.1,0,"+9.6 (FF, every mode; shift +22.7 SS, +9.6 FF with every register clocked)",0,0 (routing 6 of 6 items; drc and lvs pass),8831.1 cells + 7820.4 macros,58688 placed (47704 synthesised),46.4,"REGIONS 20; layout of release 1.2, content equal to r26g; last-miss stage swapped u_aw_ingress.ready_q to SLVT (hold 9.58 ps at FF after); whole sign-off run with --record: SIGNOFF OPEN, 26 passed, only the outline goal open; setup +2.1 ps SS, outputs +31.2 ps, shift setup +4.057 ns SS at a clock gate's SE (was 4.485 ns on a data pin with 1.1's constraints), shift outputs +4.468 ns, hold +9.6 ps FF, timed endpoints 84,495 (83,748 in r26g: 747 gate enable checks added), clock slew 53.7 ps TT, port skew 38.4 ps, electrical met (315.2 ps), power 62.96 mW, IR 1.21% VDD / 1.24% VSS, at 1.25 times the stated load 2.10% / 2.29%; mutants 27 of 30 and 19 of 20, coverage 98.2% / 95.2%; project checks: mode check PASS (0 stopped arcs, 9,506 of 9,506 register clock pins with their active edge, four modes at SS and FF), SLVT 8.12%, floorplan and scan targets met, footprint PASS, clk_fab spread 69.0 ps SS / 53.9 ps FF (MISS, pending), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9, drop at the stated load pass; views check PASS (largest gap 0.22 ps), views-top 15 of 15 pins, 0 markers; runs/r27_release.rst"
