@@ -476,7 +476,7 @@ def compare_view(arguments, mode, corner, plain):
         figures = flat["clocks"]
         count = (lambda value: "%d" % value if isinstance(value, (int, float)) and math.isfinite(value) else "?")
         stopped = count(figures.get("stopped_arcs", [None])[0])
-        registers, unclocked = (count(value) for value in (figures.get("register_clock_pins", [None, None]) + [None])[:2])
+        registers, unclocked = (count(value) for value in (list(figures.get("register_clock_pins", ())) + [None, None])[:2])
         raise RuntimeError("%s: a reference pin has no clock arrival (%s); %s flat: %s clock arcs stopped by a "
                            "constant, %s of %s register clock pins without a rising clock" %
                            (label, ", ".join("%s %s" % (name, sorted(entry.values(), key=str)) for name, entry in
