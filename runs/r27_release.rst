@@ -156,3 +156,98 @@ From ``make signoff``'s own log:
 * Scan shift on the final netlist: 12 passed, 0 failed, chains of 788 and 789, 9,466 of 9,466 scan flops;
   FOUR-STATE PASS; TAP MBIST PASS, 9 of 9 macros.
 * Drop at the stated load: IR STATED LOAD PASS, 2.101% VDD and 2.285% VSS, equal to r26g's.
+
+Negative tests on r27g
+----------------------
+
+* ``make layout-check-tests`` (in the release script): the SLVT check failed at a 5% limit, the clock check at
+  1 ps, the floorplan check on a signal wire on M8, the stated-load map with the walk unit at three times its
+  power (4.128% VDD) and without instance powers, and the mode check on release 1.1's shift constraints (1,494
+  arcs and 6,817 registers at SS and FF), each as it must.
+* ``make scan-shift-cut``: the scan input of flop 395 of chain 5 left open, ``chain  5: FAIL (no delay repeats
+  the pattern)``, ``11 passed, 1 failed``. ``make tap-mbist-fault``: each of the nine faulted macros read alone
+  as failing (exit 0 of the target).
+
+Views
+-----
+
+In the release clone at bcd819f, on r27g:
+
+* ``make views``: every Liberty view (late and early, func, capture and shift at SS and FF), the LEF and the func,
+  mbist and capture SDC equal release 1.1's views of r26g to the byte; the shift SDC differs, since the constant
+  now sits on the scan flops' SE pins in the delivered file too.
+* ``make views-check``: VIEWS CHECK PASS (0 misses); inputs exact, outputs within 0.22 ps late and early in every
+  mode and corner; in the flat netlist 0 stopped clock arcs and 0 of 9,506 register clock pins without a rising
+  clock in func, capture and shift at SS and FF; 121 inputs and 17 outputs untimed in func, 123 and 18 in shift.
+* ``make views-check-fails``: **failed**. Its first two cases failed the check as they must; the third plants
+  ``scan_en`` back on the port in the models' constraints, and the check ended VIEWS CHECK FAIL, but with
+  ``check could not run: shift ss abstract: sta exited 1`` in place of the stopped-arc miss that the target looks
+  for. The shift budgets' reference register is now chosen with every register clocked
+  (``u_regfile.g_region[4].limit_high[16]``, where release 1.1's file chose ``g_bank[3].u_bank.cmp_entry[59]``),
+  and it sits behind a gate that the planted constant stops, so its arrival was -INF and INF and the abstract's
+  budgets came out infinite.
+* ``make views-top``: 15 of 15 pins routed, 0 detailed routing markers. ``make footprint-check``: FOOTPRINT PASS.
+
+The fix is in the check's error path only (commits 8293e3b, 35b91ea, e678b01): a reference pin without a finite
+arrival stops the comparison with the flat clock counts in the miss, and the target accepts that miss. In a
+second clone, with the same r27g final database, ``make views``, ``make views-check``, ``make views-top`` and
+``make footprint-check`` passed at 8293e3b (the views equal the release clone's to the byte but the SPEF date
+lines), and at e678b01 ``make views-check`` passed again (VIEWS CHECK PASS, 0 misses) and ``make
+views-check-fails`` passed: ``MISS  check could not run: shift ss: a
+reference pin has no clock arrival (...); shift ss flat: 1494 clock arcs stopped by a constant, 6817 of 9506
+register clock pins without a rising clock`` and VIEWS CHECK FAIL. 8293e3b printed the counts as ``1494.0`` and
+35b91ea stopped on a type error, so the target failed at both; each is kept in the history.
+
+Pictures
+--------
+
+``make record-images FLOW_VARIANT=r27g``: ``runs/r27g_routing.png``, ``runs/r27g_clocks.png`` and
+``runs/r27g_congestion.png``, equal to r26g's pictures to the byte.
+
+Before and after
+----------------
+
+.. list-table:: r26g (release 1.1) against r27g (release 1.2)
+   :header-rows: 1
+
+   * - figure
+     - r26g
+     - r27g
+   * - shift constraints
+     - ``scan_en`` at 1 on the port
+     - the constant on the 9,466 scan flops' SE pins
+   * - mode check, shift at SS and FF (1.1's file on r26g)
+     - 1,494 stopped arcs, 6,817 registers without their active edge
+     - 0 and 0
+   * - sign-off shift setup at SS
+     - 4.4845 ns (data pin)
+     - 4.0573 ns (clock gate SE)
+   * - sign-off shift hold, SS / FF
+     - 22.7 / 9.6 ps
+     - 22.7 / 9.6 ps
+   * - timed endpoints in sign-off
+     - 83,748
+     - 84,495
+   * - every other sign-off figure
+     - runs/signoff.csv of 1.1
+     - equal
+   * - layout, netlist, parasitics, GDS
+     - r26g
+     - equal in content
+   * - views
+     - r26g's
+     - equal but the shift SDC
+   * - commit and run
+     - 449963c to r26f, 23f026f for r26g in the same clone
+     - bcd819f, one clean run
+
+Not checked or open
+-------------------
+
+* Why the global route stage's database bytes differ from run to run while its content is equal was not looked
+  into; the first differing byte lies at offset 685,388 of 71.8 MB.
+* ``make views-check-fails`` did not pass at the release commit; it passed at e678b01 on the same database (above).
+* The shift endpoint listing by clock root was made on r26g (run record "Shift timing of r26g with the corrected
+  constraints"), not again on r27g, whose layout and parasitics are equal in content.
+* Open as in release 1.1: the outline goal (SIGNOFF OPEN), the project's clk_fab spread (69.0 ps), setup margin
+  +2.1 ps on one input path, four surviving mutants, the TU owner's acceptance of the abstract.
