@@ -222,8 +222,10 @@ shift SDC now carries the constant on the scan flops' SE pins.
   check stopped on a reference pin without arrival instead of printing the
   stopped arcs that the target looks for. The check ended VIEWS CHECK FAIL,
   as it must, but the target failed. Commit 8293e3b makes the check name the
-  flat clock figures in that miss and the target accept it (run records,
-  Release run of release 1.2).
+  flat clock figures in that miss and the target accept it; 35b91ea and
+  e678b01 mend two slips in that change. On the same database, at e678b01,
+  ``make views-check`` passed again and ``make views-check-fails`` passed
+  (run records, Release run of release 1.2).
 * ``make views-top``: 15 of 15 pins routed, 0 detailed routing markers.
 * ``make footprint-check``: FOOTPRINT PASS.
 

@@ -7,10 +7,13 @@ database. ``make views FLOW_VARIANT=RUN`` reads ``6_final.odb`` and
 ``6_final.gds`` of that run and writes every view into ``build/views/RUN/``
 with the committed scripts ``flow/views_*.tcl`` and ``flow/views_liberty.py``.
 Nothing there is committed. The views were first built from run r22e and
-again from r23e, r24f, r25f and r26g. r26g is the reference layout of release
-1.1 and r25f that of release 1.0 (both sign-off OPEN on the outline goal
-alone, not signed off, see the README). The figures below come from r26g's
-views, built with the late and early Liberty views described here, unless
+again from r23e, r24f, r25f, r26g and r27g. r27g is the reference layout of
+release 1.2, r26g that of release 1.1 and r25f that of release 1.0 (all
+sign-off OPEN on the outline goal alone, not signed off, see the README).
+r27g's views equal r26g's to the byte but for the shift SDC, which now carries
+the constant on the scan flops' SE pins, and the SPEF date lines (run records,
+Release run of release 1.2), and its views check gives the same figures. The
+figures below come from r26g's views, built with the late and early Liberty views described here, unless
 another run is named. Where the text compares, r25f's figures are those of its
 last views build, as described here, and not of the views first delivered with
 release 1.0.
@@ -355,6 +358,19 @@ That is two arcs for each of the 747 gates, and 1,028 of the 1,152 port
 slacks compared are off against the abstract. On r25f the same test stopped
 1,506 clock arcs and left 6,816 register clock pins without a clock, with
 1,028 port slacks off.
+
+On r27g the shift budgets' reference register is chosen with every register
+clocked (``u_regfile.g_region[4].limit_high[16]``) and sits behind a gate that
+the planted constant stops, so the abstract cannot be timed. At the release
+commit bcd819f the check then ended VIEWS CHECK FAIL with ``check could not
+run: shift ss abstract: sta exited 1`` and the target, which looks for the
+stopped-arc miss, failed. Since e678b01 the check names the flat clock figures
+in that miss, and on r27g the target passes:
+
+.. code-block:: text
+
+   MISS  check could not run: shift ss: a reference pin has no clock arrival (u_regfile.g_region[4].limit_high[16]$_DFF_P_/CLK [-inf, inf]); shift ss flat: 1494 clock arcs stopped by a constant, 6817 of 9506 register clock pins without a rising clock
+   VIEWS CHECK FAIL (1 misses)
 
 Top level
 =========
