@@ -305,7 +305,9 @@ their ``+test=`` argument.
        enable checks that the free SE pins add (worst setup 4.057 ns at SS,
        against 4.485 ns on a data pin before).
      - Run record "Shift timing of r26g with the corrected constraints";
-       the release run's sign-off.
+       the sign-off run of release 1.2's run r27g (run record "Release run
+       of release 1.2": shift setup +4.057 ns at SS, hold +22.7 ps at SS and
+       +9.6 ps at FF, 84,495 timed endpoints).
    * - DR-30
      - The check meant to catch a stopped clock passed on 1.1's shift
        constraints: the views' constraints step moved the constant onto the
@@ -319,8 +321,8 @@ their ``+test=`` argument.
        fails on any. It runs in ``make signoff`` on the final database and in
        CI on the placed one. The views' constraints step moves nothing and
        fails on a stopped arc.
-     - ``make mode-check`` on r26g and on the release run (0 and 0 in every
-       mode at SS and FF); ``tests/check_modes_fails.sh`` on 1.1's shift
+     - ``make mode-check`` on r26g and in ``make signoff`` of the release
+       run r27g (0 and 0 in every mode at SS and FF); ``tests/check_modes_fails.sh`` on 1.1's shift
        constraints (r26g: 1,494 arcs and 6,817 registers at SS and FF; r25f:
        1,506 and 6,816; placed database in CI: 326 arcs and 6,817
        registers).
@@ -336,7 +338,9 @@ their ``+test=`` argument.
        (hold +22.7 ps at SS and +9.6 ps at FF), so no stage is added. The
        last-miss stage's note says it repairs no hold.
      - Run record "Shift timing of r26g with the corrected constraints";
-       the release run's sign-off.
+       the sign-off run of release 1.2's run r27g (run record "Release run
+       of release 1.2": shift setup +4.057 ns at SS, hold +22.7 ps at SS and
+       +9.6 ps at FF, 84,495 timed endpoints).
    * - DR-32
      - The checks that shift adds were expected on chain links between gated
        branches, but those links were already hold-checked in func, capture
