@@ -12,6 +12,7 @@ all: place
 -include flow/flow.mk
 -include tests/dft.mk
 -include flow/views.mk
+-include eco/lock/eco.mk
 
 # Sign-off groups that need only the sources
 bench:

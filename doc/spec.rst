@@ -478,6 +478,25 @@ edge, and ``CTRL.EN`` by every request whose order check (edge 5 to 6) comes
 after it. For requests in flight when the write lands, either value may be
 used.
 
+Configuration lock
+------------------
+
+From release 1.3, ``CTRL`` bit 1 is LOCK. It is a clk_fab flop beside
+``CTRL.EN``, cleared by the synchronized fab reset only. Writing 1 sets it and
+writing 0 leaves it. While it is 1, the write strobe of ``CTRL``,
+``STRTAB_BASE_LO``, ``STRTAB_BASE_HI``, ``WALK_ATTR``, ``ERR_INJECT`` and of
+every region word's clock gate is held off, so the access is acknowledged and
+nothing changes. ``ECC_STATUS`` keeps its clear, and ``ERR_INJECT`` keeps its
+clear by a fill. Reads are unchanged. The write that sets LOCK is performed
+with the lock still 0, so it writes EN in the same edge.
+
+The lock is made as an ECO on release 1.2's routed database (run record
+"Configuration lock ECO"). A locking write that meets a fab reset is performed
+before it or answered with ``reg_err``, by the front end's rule above (DR-33).
+Scan loads LOCK like any flop, so the chip must assert ``rst_fab_n`` after a
+test-mode session before functional use. The block does not enforce this
+(DR-34), and it is one of the listed weaknesses.
+
 Clocks, resets and modes
 ========================
 
@@ -570,6 +589,11 @@ Integration rules for the resets:
   (DR-12).
 - ``rst_cfg_n`` may assert alone at any time. An access in progress is
   abandoned; a write may or may not have been applied.
+- From release 1.3, ``rst_fab_n`` must assert after every test-mode session
+  (``test_mode`` 1) and before functional use. Scan shift and capture load
+  ``CTRL.LOCK`` and the locked registers with whatever the tester shifts, and
+  only the fab reset returns them to a known, unlocked state (DR-34). The
+  block does not check this.
 
 Modes
 -----

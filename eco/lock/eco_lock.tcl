@@ -1,0 +1,429 @@
+# Configuration lock patched into release 1.2's routed database
+#
+# Run by 'make lock-eco' in the ORFS environment of the ECO's variant, from the start database that the target
+# copies in (r27g's 6_final.odb) and the plan of eco/lock/cone_diff.py. Every cell of the start database stays
+# where it is: only the patch's gates, the new flop and the hold cells that repair adds are placed. The nets whose
+# pins change lose their wires and get new guides, and the result is written as 5_2_eco_groute.odb, from which
+# eco/lock/eco_lock_route.tcl routes them.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_eco_start.odb 5_2_eco_start.sdc
+source $::env(PROJECT_ROOT)/flow/flow_sdc.tcl
+package require json
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set handle [open $::env(LOCK_PLAN)]
+set plan [json::json2dict [read $handle]]
+close $handle
+
+proc lock_fail {message} {
+  puts "SSF LOCK FAIL: $message"
+  exit 1
+}
+
+# Start state: every cell's master and place, every net's pins
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]@[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port/[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before_nets [$net getName] [net_signature $net]
+  }
+}
+
+# Parasitics of the start's wires, for the hold repair below
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_start.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_start.spef
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Nets of the plan
+proc plan_net {target} {
+  global block
+  if {[dict exists $target net]} {
+    set net [$block findNet [dict get $target net]]
+    if {$net eq "NULL"} {
+      lock_fail "no net [dict get $target net] in the start database"
+    }
+    return $net
+  }
+  if {[dict exists $target new_net]} {
+    set name [dict get $target new_net]
+  } elseif {[dict exists $target new_register]} {
+    set name "[dict get $target new_register]_[dict get $target pin]"
+  } else {
+    lock_fail "plan target $target is neither a net nor a new net"
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    lock_fail "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Patch gates, under names of their own
+set added {}
+dict for {name cell} [dict get $plan cells] {
+  set master [$db findMaster [dict get $cell type]]
+  if {$master eq "NULL"} {
+    lock_fail "no master [dict get $cell type]"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  dict for {pin target} [dict get $cell connections] {
+    connect $inst $pin [plan_net $target]
+  }
+  lappend added $inst
+}
+puts "SSF LOCK: [llength $added] patch gates added"
+
+# New registers: a scan flop of the family that the shift constraints hold, on the clock net of the register that
+# it follows in its chain, stitched in directly after that register
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc register_instance {name} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[regsub {\$_[A-Z0-9_]+_$} [$inst getName] ""] eq $name} {
+      return $inst
+    }
+  }
+  lock_fail "no register $name in the start database"
+}
+
+set stitched {}
+foreach register [dict get $plan new_registers] {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [dict get $register type] -> drive vt]} {
+    lock_fail "new register [dict get $register name] is a [dict get $register type], not a DFFHQN"
+  }
+  set previous [register_instance $::env(LOCK_CHAIN_AFTER)]
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [dict get $register patched_cell]]
+  dict for {pin target} [dict get $register inputs] {
+    connect $inst $pin [plan_net $target]
+  }
+  connect $inst CLK [[$previous findITerm CLK] getNet]
+  connect $inst SE [[$previous findITerm SE] getNet]
+  set output [plan_net [dict create new_register [dict get $register name] pin QN]]
+  connect $inst QN $output
+
+  # The chain's next element is the scan input, lockup latch or scan output on the previous register's output
+  set chain_net [[$previous findITerm QN] getNet]
+  set next {}
+  foreach iterm [$chain_net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+      lappend next $iterm
+    }
+  }
+  if {[llength $next] != 1 || [llength [$chain_net getBTerms]] != 0} {
+    lock_fail "[$previous getName] has [llength $next] scan successors and [llength [$chain_net getBTerms]] ports"
+  }
+  set next [lindex $next 0]
+  set successor [$next getInst]
+  $next disconnect
+  $next connect $output
+  connect $inst SI $chain_net
+
+  # Each new link stays in one clock domain, or has a lockup latch
+  foreach {from to} [list $previous $inst $inst $successor] {
+    set from_clock [clock_source [$from findITerm CLK]]
+    set to_clock [clock_source [$to findITerm CLK]]
+    if {$from_clock eq "" || $to_clock eq ""} {
+      lock_fail "no clock source for the link [$from getName] to [$to getName]"
+    }
+    if {$from_clock ne $to_clock && ![string match DLL* [[$to getMaster] getName]]} {
+      lock_fail "scan link [$from getName] ($from_clock) to [$to getName] ($to_clock) crosses domains without a lockup latch"
+    }
+  }
+  puts "SSF LOCK: [$inst getName] stitched after [$previous getName], before [$successor getName], clock net [[[$inst findITerm CLK] getNet] getName]"
+  lappend added $inst
+}
+
+# Endpoints moved onto the patch
+set old_nets {}
+foreach entry [dict get $plan rewire] {
+  set inst [$block findInst [dict get $entry instance]]
+  if {$inst eq "NULL"} {
+    lock_fail "no instance [dict get $entry instance]"
+  }
+  set iterm [$inst findITerm [dict get $entry pin]]
+  set old [$iterm getNet]
+  if {$old eq "NULL" || [$old getName] ne [dict get $entry old_net]} {
+    lock_fail "[dict get $entry instance]/[dict get $entry pin] is not on [dict get $entry old_net]"
+  }
+  lappend old_nets $old
+  connect $inst [dict get $entry pin] [plan_net [dict get $entry net]]
+}
+puts "SSF LOCK: [llength [dict get $plan rewire]] pins moved onto the patch"
+
+# Gates that now drive nothing, and the nets left without pins
+set removable {^(A2O1A1|A2O1A1O1|AND|AO|AOI|BUF|HB|INV|MAJ|NAND|NOR|O2A1O1|OA|OAI|OR|TIE|XNOR|XOR)}
+set removed [dict create]
+set pending $old_nets
+set gone [dict create]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $gone $net]} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {![regexp $removable $master]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set driver ""
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    dict set removed [$driver getName] $master
+    odb::dbInst_destroy $driver
+    lappend pending {*}$inputs
+  }
+  dict set gone $net 1
+  odb::dbNet_destroy $net
+}
+set gate_count 0
+foreach {name master} $removed {
+  incr gate_count
+  puts "SSF LOCK: removed $name ($master)"
+}
+puts "SSF LOCK: $gate_count gates removed that drove nothing"
+
+# New cells start at the mean place of the cells that they connect to, then are legalized with every start cell
+# held; a cell that connects only to new cells takes their mean in a later pass
+set core [$block getCoreArea]
+for {set pass 0} {$pass < 8} {incr pass} {
+  set open 0
+  foreach inst $added {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [$neighbour getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+          continue
+        }
+        lassign [$neighbour getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      incr open
+      continue
+    }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  if {$open == 0} {
+    break
+  }
+}
+if {$open > 0} {
+  lock_fail "$open new cells have no placed neighbour"
+}
+
+proc legalize_new {} {
+  global block before_cells
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalize_new
+
+# The lock's output fans out to every locked register's enable: its loads are split by place into groups of at most
+# LOCK_FANOUT, each behind a buffer at the group's centre
+proc fanout_tree {net limit} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] <= $limit} {
+    return 0
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+    set name "[$net getName]_tree$group"
+    insert_buffer -buffer_cell $::env(LOCK_FANOUT_BUFFER) -net [get_nets [$net getName]] \
+      -load_pins [get_pins [lmap member $members {lindex $member 2}]] -location [list $x $y] \
+      -buffer_name $name -net_name $name
+  }
+  return $groups
+}
+foreach register [dict get $plan new_registers] {
+  set net [plan_net [dict create new_register [dict get $register name] pin QN]]
+  set loads [expr {[$net getITermCount] - 1}]
+  puts "SSF LOCK: [$net getName] drives $loads pins, [fanout_tree $net $::env(LOCK_FANOUT)] buffers added"
+}
+legalize_new
+
+# Hold of the new paths, at the parasitics extracted from the start's wires; new nets have none yet. The start's
+# worst hold at FF is +9.6 ps in every mode (r27g), so a margin under it repairs the new paths alone.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(LOCK_HOLD_MARGIN)
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lock_fail "[$inst getName] is not placed"
+  }
+}
+legalize_new
+
+# Start cells resized or moved by the repair, for the run record
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      puts "SSF LOCK: start cell $name resized from $master to [[$inst getMaster] getName]"
+    }
+    if {$location ne [$inst getLocation]} {
+      puts "SSF LOCK: start cell $name moved from $location to [$inst getLocation]"
+    }
+  }
+}
+
+# Nets whose pins changed get new guides and lose their wires; every other net keeps its wires
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "SSF LOCK: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_lock.rpt
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_groute.odb
+
+# Added and removed cells by master, for the run record
+set kinds [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]]} {
+    dict incr kinds "added [[$inst getMaster] getName]"
+  }
+}
+foreach {name master} $removed {
+  dict incr kinds "removed $master"
+}
+dict for {kind count} $kinds {
+  puts "SSF LOCK CELLS: $kind $count"
+}
