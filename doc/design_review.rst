@@ -356,3 +356,66 @@ their ``+test=`` argument.
        exception is written.
      - Run record "Shift timing of r26g with the corrected constraints"
        (listing by tree, scan ports, before and after).
+   * - DR-33
+     - From release 1.3. A locking write to ``CTRL`` (EN and LOCK) is
+       performed, then ``rst_fab_n`` asserts alone before ``reg_req`` falls.
+       If clk_fab took the still-high request as new on leaving reset, it
+       would write LOCK again onto the reset values, and every write that
+       could correct it would be ignored until the next fab reset.
+     - high if replayed
+     - None in the design: the front end already answers a request that is
+       high when the fab side leaves reset with ``reg_err`` and does not
+       perform it. The interface specification states the locking write's
+       outcome across a fab reset.
+     - Lock bench case with ``rst_fab_n`` in each cycle of a locking write
+       (LOCK reads 0 afterwards, and the access ended before the reset or
+       with ``reg_err``), on the patched RTL and on the ECO netlist.
+   * - DR-34
+     - From release 1.3. After firmware locks, the chip enters test mode and
+       shifts about 790 cycles. LOCK and the locked registers take the
+       shifted values, and back in functional mode without a fab reset
+       software can reprogram everything, or the filter runs locked on values
+       planted by scan.
+     - medium
+     - Integration rule: ``rst_fab_n`` after every test-mode session and
+       before functional use, in the specification and the integration
+       notes. The block does not enforce it, and it is listed as a weakness.
+     - Lock bench case: a shift in test mode after locking, then a fab
+       reset, after which LOCK reads 0 and a write takes effect.
+   * - DR-35
+     - From release 1.3. The ECO's routing also moves neighbouring nets and
+       clock trunks. The worst path, an ingress input path at +2.1 ps in
+       r27g, moves with the port register's clock latency, so a 3 ps earlier
+       clock leaves it at -0.9 ps. The plan allowed repair on the new cones
+       only.
+     - medium
+     - Any path that the ECO makes worse is repaired at its cause and
+       listed. The port registers' clock latency is compared with r27g at SS
+       and FF.
+     - ``make lock-timing`` (every endpoint in every mode at SS and FF before
+       and after), the ECO's sign-off run and its port skew item (run record
+       "Configuration lock ECO").
+   * - DR-36
+     - From release 1.3. The ``except`` list and the goals were to be set
+       from the patch's synthesis. The layout also removes the dead gates of
+       the old enable cones (and any hold delay cells on them) and adds hold
+       cells, antenna diodes and new filler, so the frozen placement check
+       and the goals would fail on cells that the synthesis difference never
+       names.
+     - medium
+     - ``except`` is generated from the ECO database's actual difference
+       against r27g (``make lock-frozen-except``), grouped by kind with a
+       reason each; the goals are fixed from the trial's breakdown before the
+       release run.
+     - The trial's breakdown in the run record; the ECO's sign-off run
+       (frozen and goals).
+   * - DR-37
+     - From release 1.3. LOCK stitched after its nearest neighbour may follow
+       a clk_cfg flop in the east column and add clk_cfg to clk_fab links
+       without lockup latches, which miss shift hold by about 200 ps.
+     - low
+     - LOCK goes directly after ``CTRL.EN``, in its domain and on its clock
+       leaf. The stitching step fails on a link between domains without a
+       latch.
+     - ``make scan-shift`` on the ECO netlist (12 chains); shift hold at FF
+       in the ECO's sign-off run.

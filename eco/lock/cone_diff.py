@@ -227,6 +227,16 @@ def main():
     def routed_pin_net(name, pin):
         return routed.net_name[routed.cells[name]["connections"][pin][0]]
 
+    def routed_register_net(name, pin):
+        """A register's output past a buffer that the flow put on it, where there is one, so that the patch's new
+        loads don't slow the register's own paths."""
+        bit = routed.cells[name]["connections"][pin][0]
+        buffers = sorted(load for load, load_pin in routed.loads[bit]
+                         if function_of(routed.cells[load]["type"]) == "BUF" and load_pin == "A")
+        if buffers:
+            return routed.net_name[routed.outputs(buffers[0])[0]]
+        return routed.net_name[bit]
+
     added = {}
     realized = {}
     reused = Counter()
@@ -252,7 +262,7 @@ def main():
                     key = min(patched.register_key(name))
                     if key not in routed_registers:
                         raise SystemExit(f"cone_diff: {key} is not in the routed netlist")
-                    target = {"net": routed_pin_net(routed_registers[key], pin)}
+                    target = {"net": routed_register_net(routed_registers[key], pin)}
             elif current not in patched.driver:
                 raise SystemExit(f"cone_diff: net bit {current} of the patched netlist has no driver")
             elif patched.buffer_input(current) is not None:

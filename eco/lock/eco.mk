@@ -29,9 +29,6 @@ LOCK_FROM ?=
 LOCK_START = $(FLOW_WORK)/results/asap7/ssf/$(LOCK_FROM)
 LOCK_WORK = $(LOCK_DIR)/$(FLOW_VARIANT)
 LOCK_CHAIN_AFTER = u_regfile.ctrl_en
-# The lock's buffer tree: groups of 16 loads behind a BUFx4, as the clock gate parts (flow/config.mk)
-LOCK_FANOUT = 16
-LOCK_FANOUT_BUFFER = BUFx4_ASAP7_75t_L
 LOCK_HOLD_MARGIN = 5
 LOCK_INPUTS = $(LOCK_PATCHES) eco/lock/cone_diff.py eco/lock/netlist_json.tcl eco/lock/eco_lock.tcl eco/lock/eco_lock_route.tcl \
   flow/final_pre.tcl flow/final_post.tcl flow/config.mk $(wildcard constraints/*)
@@ -61,8 +58,8 @@ lock-eco: lock-sources
 	cp $(LOCK_START)/6_final.odb $(FLOW_RESULTS)/5_2_eco_start.odb; \
 	cp $(LOCK_START)/6_final.sdc $(FLOW_RESULTS)/5_2_eco_start.sdc; \
 	$(ORFS_BACK) run RUN_SCRIPT=eco/lock/eco_lock.tcl RUN_LOG_NAME_STEM=5_2_eco_lock \
-	  LOCK_PLAN=$(CURDIR)/$(LOCK_WORK)/plan.json LOCK_CHAIN_AFTER=$(LOCK_CHAIN_AFTER) LOCK_FANOUT=$(LOCK_FANOUT) \
-	  LOCK_FANOUT_BUFFER=$(LOCK_FANOUT_BUFFER) LOCK_HOLD_MARGIN=$(LOCK_HOLD_MARGIN); \
+	  LOCK_PLAN=$(CURDIR)/$(LOCK_WORK)/plan.json LOCK_CHAIN_AFTER=$(LOCK_CHAIN_AFTER) \
+	  LOCK_HOLD_MARGIN=$(LOCK_HOLD_MARGIN); \
 	$(ORFS_BACK) run RUN_SCRIPT=eco/lock/eco_lock_route.tcl RUN_LOG_NAME_STEM=5_2_eco_lock_route; \
 	$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc; \
 	$(ORFS_BACK) do-finish do-gds; \
@@ -89,6 +86,11 @@ lock-timing:
 	$(PYTHON) eco/lock/timing_compare.py $(LOCK_TIMING)/$(LOCK_FROM) $(LOCK_TIMING)/$(FLOW_VARIANT) \
 	  | tee $(LOCK_TIMING)/$(FLOW_VARIANT).txt; test $${PIPESTATUS[0]} -eq 0
 
+# The table seen to fail on a negative slack and a missing dump
+.PHONY: lock-timing-fails
+lock-timing-fails:
+	sh eco/lock/timing_compare_fails.sh $(LOCK_TIMING)/$(LOCK_FROM)
+
 # Release 1.3 in make signoff: the ECO as $(FLOW_VARIANT)l on $(FLOW_VARIANT)g, its own sign-off run with its record,
 # the before-and-after timing and the project's checks on its layout and netlist
 LOCK_CONFIG = signoff/ssf_lock.toml
@@ -98,7 +100,7 @@ signoff-lock:
 	$(MAKE) lock-eco FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g
 	status=0; \
 	  $(MAKE) signoff-lock-run FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g || status=1; \
-	  $(MAKE) lock-timing FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g || status=1; \
+	  $(MAKE) lock-timing lock-timing-fails FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g || status=1; \
 	  $(MAKE) signoff-checks FLOW_VARIANT=$(FLOW_VARIANT)l SIGNOFF_OUT=$(LOCK_SIGNOFF_OUT) || status=1; \
 	  exit $$status
 

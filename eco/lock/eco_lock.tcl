@@ -333,46 +333,63 @@ proc legalize_new {} {
 }
 legalize_new
 
-# The lock's output fans out to every locked register's enable: its loads are split by place into groups of at most
-# LOCK_FANOUT, each behind a buffer at the group's centre
-proc fanout_tree {net limit} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+# Repair of the patch: the copied cones come from a synthesis netlist that no placement repair has seen (a gate
+# with 54 loads read 659 ps of slew and -600 ps of setup in the first trial on r27g). Every net that the patch
+# leaves alone is held, and every start cell with no pin on a changed net, so that slew, capacitance, setup and
+# hold are mended on the patch's nets only. A start cell with a pin on a changed net stays free, since a held load
+# stops the buffering of its net (RSZ-3006); it may be resized and is then legalized with the new cells.
+estimate_parasitics -placement
+set touched_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_signature $net]} {
+    $net setDoNotTouch 1
+  } else {
+    incr touched_nets
+  }
+}
+set held_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]]} {
+    continue
+  }
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+      set free 1
     }
   }
-  if {[llength $loads] <= $limit} {
-    return 0
+  if {!$free} {
+    $inst setDoNotTouch 1
+    incr held_cells
   }
-  set loads [lsort -integer -index 0 $loads]
-  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set xs [lmap member $members {lindex $member 0}]
-    set ys [lmap member $members {lindex $member 1}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
-    set name "[$net getName]_tree$group"
-    insert_buffer -buffer_cell $::env(LOCK_FANOUT_BUFFER) -net [get_nets [$net getName]] \
-      -load_pins [get_pins [lmap member $members {lindex $member 2}]] -location [list $x $y] \
-      -buffer_name $name -net_name $name
-  }
-  return $groups
 }
-foreach register [dict get $plan new_registers] {
-  set net [plan_net [dict create new_register [dict get $register name] pin QN]]
-  set loads [expr {[$net getITermCount] - 1}]
-  puts "SSF LOCK: [$net getName] drives $loads pins, [fanout_tree $net $::env(LOCK_FANOUT)] buffers added"
-}
-legalize_new
-
-# Hold of the new paths, at the parasitics extracted from the start's wires; new nets have none yet. The start's
-# worst hold at FF is +9.6 ps in every mode (r27g), so a margin under it repairs the new paths alone.
+puts "SSF LOCK: $touched_nets nets changed by the patch, $held_cells start cells held"
 set_dont_use $::env(DONT_USE_CELLS)
+set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set_dont_use $hold_cells
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Pin swaps and buffer removal rewire pins of held nets (ODB-0372), so only sizing, Vt swaps and buffering are used
+repair_timing -setup -setup_margin $::env(SSF_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal
+unset_dont_use $hold_cells
+
+# Hold of the new paths at the parasitics extracted from the start's wires; the start's worst hold at FF is +9.6
+# ps in every mode (r27g), so a margin under it repairs the new paths alone
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_start.spef
+}
 repair_timing -hold -hold_margin $::env(LOCK_HOLD_MARGIN)
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
     lock_fail "[$inst getName] is not placed"
