@@ -117,3 +117,16 @@ lock-frozen-except:
 	DUMP_DB=$(FINAL_ODB) DUMP_OUT=$(LOCK_WORK)/cells_eco.tsv openroad -no_init -no_splash -exit eco/lock/cell_dump.tcl
 	$(PYTHON) eco/lock/frozen_except.py $(LOCK_WORK)/cells_start.tsv $(LOCK_WORK)/cells_eco.tsv $(LOCK_FROM) \
 	  signoff/ssf_lock_frozen.toml $(LOCK_WORK)/cells_by_kind.txt
+# Reference model tests of the patched copy
+.PHONY: lock-model-test
+lock-model-test: $(LOCK_DIR)/design.json
+	cd $(LOCK_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+# Hand-written mutants of the lock logic, each run through the patched bench; every one must be caught
+.PHONY: lock-mutants lock-mutants-fails
+lock-mutants: $(LOCK_DIR)/design.json
+	$(PYTHON) eco/lock/lock_mutants.py --list eco/lock/lock_mutants.toml --out $(LOCK_DIR)/mutants --jobs 4
+
+# The same check on a mutant whose text is not in the RTL and on one that changes nothing seen: both must fail it
+lock-mutants-fails: $(LOCK_DIR)/design.json
+	sh tests/lock_mutants_fails.sh $(LOCK_DIR)/mutants_fails
