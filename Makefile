@@ -74,7 +74,7 @@ compare-runs-fails:
 
 # Everything CI runs on a landing
 ci: mutants mutant-proof model-test footprint-check-fails place early check-floorplan mode-check-placed \
-  compare-runs-fails
+  compare-runs-fails lock-ci
 
 clean:
 	rm -rf build/*

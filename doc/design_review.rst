@@ -367,9 +367,11 @@ their ``+test=`` argument.
        high when the fab side leaves reset with ``reg_err`` and does not
        perform it. The interface specification states the locking write's
        outcome across a fab reset.
-     - Lock bench case with ``rst_fab_n`` in each cycle of a locking write
-       (LOCK reads 0 afterwards, and the access ended before the reset or
-       with ``reg_err``), on the patched RTL and on the ECO netlist.
+     - Lock bench case in ``test=reset_min``: a 20 ns ``rst_fab_n`` in each
+       of 48 clk_fab cycles of a locking write; LOCK reads 0 every time, 23
+       accesses end with ``reg_err`` and 25 are performed, and none is
+       performed twice (patched RTL, and the ECO netlist in the sign-off
+       command's gate-level runs).
    * - DR-34
      - From release 1.3. After firmware locks, the chip enters test mode and
        shifts about 790 cycles. LOCK and the locked registers take the
@@ -377,11 +379,16 @@ their ``+test=`` argument.
        software can reprogram everything, or the filter runs locked on values
        planted by scan.
      - medium
-     - Integration rule: ``rst_fab_n`` after every test-mode session and
-       before functional use, in the specification and the integration
-       notes. The block does not enforce it, and it is listed as a weakness.
-     - Lock bench case: a shift in test mode after locking, then a fab
-       reset, after which LOCK reads 0 and a write takes effect.
+     - Integration rule: ``rst_fab_n`` after every test-mode session, and
+       after any time ``scan_en`` was 1, before functional use, in the
+       specification and the integration notes. The lock bench found that
+       ``scan_en`` alone opens the region words' clock gates past the lock,
+       hence the second half. The block does not enforce the rule, and it is
+       listed as a weakness.
+     - Lock bench case in ``test=resets``: 800 shift cycles with
+       ``test_mode`` and ``scan_en`` at 1 after locking, then a fab reset,
+       after which LOCK reads 0 and a write takes effect (RTL; on the ECO
+       netlist through the sign-off command's gate-level runs).
    * - DR-35
      - From release 1.3. The ECO's routing also moves neighbouring nets and
        clock trunks. The worst path, an ingress input path at +2.1 ps in

@@ -517,10 +517,18 @@ write. A write with LOCK 0 while LOCK is 0 is an ordinary write of EN.
 
 Only ``rst_fab_n`` clears LOCK. ``rst_cfg_n`` resets the register port front
 end alone and leaves LOCK, like every other register. Scan shift and capture
-load every flop, LOCK and the locked registers included, so in functional
-mode the lock holds from the last fab reset on. The chip must assert
-``rst_fab_n`` after every test-mode session and before functional use. The
-block does not enforce this rule (design review, DR-34).
+load every flop, LOCK and the locked registers included, and ``scan_en`` at 1
+opens every clock gate even with ``test_mode`` at 0, so the region registers
+then take whatever the register port presents while LOCK stays 1. In
+functional mode the lock therefore holds from the last fab reset on. The chip
+must assert ``rst_fab_n`` after every test-mode session, and after any time
+``scan_en`` was 1, before functional use. The block does not enforce this rule
+(design review, DR-34).
+
+A locking write whose fab reset falls within two clk_cfg edges of its
+acknowledge can be acknowledged without ``reg_err`` and still leave LOCK at 0,
+because the reset clears it after the write. Firmware that must know that the
+lock is set reads ``CTRL`` back.
 
 TAP instructions
 ================

@@ -493,8 +493,9 @@ with the lock still 0, so it writes EN in the same edge.
 The lock is made as an ECO on release 1.2's routed database (run record
 "Configuration lock ECO"). A locking write that meets a fab reset is performed
 before it or answered with ``reg_err``, by the front end's rule above (DR-33).
-Scan loads LOCK like any flop, so the chip must assert ``rst_fab_n`` after a
-test-mode session before functional use. The block does not enforce this
+Scan loads LOCK like any flop, and ``scan_en`` opens the region words' clock
+gates, so the chip must assert ``rst_fab_n`` after a test-mode session, or any
+time ``scan_en`` was 1, before functional use. The block does not enforce this
 (DR-34), and it is one of the listed weaknesses.
 
 Clocks, resets and modes
@@ -590,10 +591,11 @@ Integration rules for the resets:
 - ``rst_cfg_n`` may assert alone at any time. An access in progress is
   abandoned; a write may or may not have been applied.
 - From release 1.3, ``rst_fab_n`` must assert after every test-mode session
-  (``test_mode`` 1) and before functional use. Scan shift and capture load
-  ``CTRL.LOCK`` and the locked registers with whatever the tester shifts, and
-  only the fab reset returns them to a known, unlocked state (DR-34). The
-  block does not check this.
+  (``test_mode`` 1), and after any time ``scan_en`` was 1, before functional
+  use. Scan shift and capture load ``CTRL.LOCK`` and the locked registers with
+  whatever the tester shifts, ``scan_en`` alone opens the region registers'
+  clock gates past the lock, and only the fab reset returns them to a known,
+  unlocked state (DR-34). The block does not check this.
 
 Modes
 -----

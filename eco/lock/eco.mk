@@ -117,6 +117,7 @@ lock-frozen-except:
 	DUMP_DB=$(FINAL_ODB) DUMP_OUT=$(LOCK_WORK)/cells_eco.tsv openroad -no_init -no_splash -exit eco/lock/cell_dump.tcl
 	$(PYTHON) eco/lock/frozen_except.py $(LOCK_WORK)/cells_start.tsv $(LOCK_WORK)/cells_eco.tsv $(LOCK_FROM) \
 	  signoff/ssf_lock_frozen.toml $(LOCK_WORK)/cells_by_kind.txt
+
 # Reference model tests of the patched copy
 .PHONY: lock-model-test
 lock-model-test: $(LOCK_DIR)/design.json
@@ -130,3 +131,10 @@ lock-mutants: $(LOCK_DIR)/design.json
 # The same check on a mutant whose text is not in the RTL and on one that changes nothing seen: both must fail it
 lock-mutants-fails: $(LOCK_DIR)/design.json
 	sh tests/lock_mutants_fails.sh $(LOCK_DIR)/mutants_fails
+
+# The lock's sign-off groups that need only the sources, with coverage and mutants of the patched bench, for CI
+.PHONY: lock-bench lock-ci
+lock-bench: $(LOCK_DIR)/design.json
+	$(SIGNOFF) run $(LOCK_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lock_mutants
+
+lock-ci: lock-bench lock-mutants lock-mutants-fails lock-model-test
