@@ -72,9 +72,16 @@ compare-runs:
 compare-runs-fails:
 	sh tests/compare_runs_fails.sh
 
-# Everything CI runs on a landing
-ci: mutants mutant-proof model-test footprint-check-fails place early check-floorplan mode-check-placed \
-  compare-runs-fails lock-ci
+# Everything CI runs on a landing. The checks of the sources run three at a time; the flow runs after them on its
+# own, since ORFS's stage targets would run side by side under a parallel make
+.PHONY: ci-sources ci-flow
+ci:
+	$(MAKE) -j3 ci-sources
+	$(MAKE) ci-flow
+
+ci-sources: mutants mutant-proof model-test footprint-check-fails compare-runs-fails lock-ci
+
+ci-flow: place early check-floorplan mode-check-placed
 
 clean:
 	rm -rf build/*

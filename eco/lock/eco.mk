@@ -21,7 +21,9 @@ $(LOCK_DIR)/design.json: $(call stamp,$(LOCK_SOURCES) $(LOCK_PATCHES) eco/lock/d
 
 # The ECO stage on a routed database
 # FLOW_VARIANT is the ECO's variant and LOCK_FROM the variant whose final database it starts from. The patched
-# copy is synthesized with the frozen synthesis script, eco/lock/cone_diff.py plans the patch from that netlist,
+# copy is synthesized with the frozen synthesis script, its numbered registers take the frozen synthesis's numbers
+# (eco/lock/rename_unnamed.py; the netlist as synthesized stays as 1_2_yosys_numbered.v), eco/lock/cone_diff.py
+# plans the patch from that netlist,
 # the frozen one and the start's final netlist, and eco/lock/eco_lock.tcl applies it, routes the changed nets and
 # repairs antennas; the flow's fill, final stage and GDS follow. Skipped when its GDS exists and the MD5 sums of its
 # inputs equal those it was made from.
@@ -30,7 +32,8 @@ LOCK_START = $(FLOW_WORK)/results/asap7/ssf/$(LOCK_FROM)
 LOCK_WORK = $(LOCK_DIR)/$(FLOW_VARIANT)
 LOCK_CHAIN_AFTER = u_regfile.ctrl_en
 LOCK_HOLD_MARGIN = 5
-LOCK_INPUTS = $(LOCK_PATCHES) eco/lock/cone_diff.py eco/lock/netlist_json.tcl eco/lock/eco_lock.tcl eco/lock/eco_lock_route.tcl \
+LOCK_INPUTS = $(LOCK_PATCHES) eco/lock/cone_diff.py eco/lock/rename_unnamed.py eco/lock/netlist_json.tcl eco/lock/eco_lock.tcl \
+  eco/lock/eco_lock_route.tcl \
   flow/final_pre.tcl flow/final_post.tcl flow/config.mk $(wildcard constraints/*)
 LOCK_YOSYS = yosys -q -c eco/lock/netlist_json.tcl
 .PHONY: lock-eco
@@ -48,10 +51,14 @@ lock-eco: lock-sources
 	NETLIST_LIBS="$$libs" NETLIST_RTLIL=$(LOCK_START)/1_1_yosys_canonicalize.rtlil NETLIST_JSON=$(LOCK_WORK)/frozen_generic.json $(LOCK_YOSYS) & \
 	NETLIST_LIBS="$$libs" NETLIST_RTLIL=$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil NETLIST_JSON=$(LOCK_WORK)/patched_generic.json $(LOCK_YOSYS) & \
 	NETLIST_LIBS="$$libs" NETLIST_VERILOG=$(LOCK_START)/1_2_yosys.v NETLIST_JSON=$(LOCK_WORK)/frozen.json $(LOCK_YOSYS) & \
-	NETLIST_LIBS="$$libs" NETLIST_VERILOG=$(FLOW_RESULTS)/1_2_yosys.v NETLIST_JSON=$(LOCK_WORK)/patched.json $(LOCK_YOSYS) & \
+	mv $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys_numbered.v; \
+	NETLIST_LIBS="$$libs" NETLIST_VERILOG=$(FLOW_RESULTS)/1_2_yosys_numbered.v NETLIST_JSON=$(LOCK_WORK)/patched_numbered.json $(LOCK_YOSYS) & \
 	NETLIST_LIBS="$$libs" NETLIST_VERILOG=$(LOCK_START)/6_final.v NETLIST_JSON=$(LOCK_WORK)/routed.json $(LOCK_YOSYS) & \
 	for job in 1 2 3 4 5; do wait -n; done; \
-	for name in frozen_generic patched_generic frozen patched routed; do test -s $(LOCK_WORK)/$$name.json; done; \
+	for name in frozen_generic patched_generic frozen patched_numbered routed; do test -s $(LOCK_WORK)/$$name.json; done; \
+	$(PYTHON) eco/lock/rename_unnamed.py $(LOCK_WORK)/frozen.json $(LOCK_WORK)/patched_numbered.json \
+	  $(FLOW_RESULTS)/1_2_yosys_numbered.v $(FLOW_RESULTS)/1_2_yosys.v $(LOCK_WORK)/renamed.txt $$libs; \
+	NETLIST_LIBS="$$libs" NETLIST_VERILOG=$(FLOW_RESULTS)/1_2_yosys.v NETLIST_JSON=$(LOCK_WORK)/patched.json $(LOCK_YOSYS); \
 	$(PYTHON) eco/lock/cone_diff.py $(LOCK_WORK)/frozen_generic.json $(LOCK_WORK)/patched_generic.json \
 	  $(LOCK_WORK)/frozen.json $(LOCK_WORK)/patched.json $(LOCK_WORK)/routed.json $(LOCK_WORK)/plan.json \
 	  $(LOCK_WORK)/plan.txt; \
@@ -91,13 +98,18 @@ lock-timing:
 lock-timing-fails:
 	sh eco/lock/timing_compare_fails.sh $(LOCK_TIMING)/$(LOCK_FROM)
 
-# Release 1.3 in make signoff: the ECO as $(FLOW_VARIANT)l on $(FLOW_VARIANT)g, its own sign-off run with its record,
-# the before-and-after timing and the project's checks on its layout and netlist
+# Release 1.3 in make signoff: the patch as $(FLOW_VARIANT)p on $(FLOW_VARIANT)g, the flow's ECO pass (flow/eco.tcl) on
+# it as $(FLOW_VARIANT)l, then that variant's own sign-off run with its record, the before-and-after timing and the
+# project's checks on its layout and netlist. The patch's repair, held to the patch's nets at placement parasitics,
+# left its cones up to 324 ps short at SS in the trial (r27t): they come from a synthesis netlist that no
+# placement repair has seen, with x1 gates over the register file's spread. The ECO pass repairs them at the
+# parasitics extracted from their wires, as it repairs the routed flow.
 LOCK_CONFIG = signoff/ssf_lock.toml
 LOCK_SIGNOFF_OUT = build/signoff/lock
 .PHONY: signoff-lock signoff-lock-run
 signoff-lock:
-	$(MAKE) lock-eco FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g
+	$(MAKE) lock-eco FLOW_VARIANT=$(FLOW_VARIANT)p LOCK_FROM=$(FLOW_VARIANT)g
+	$(MAKE) eco FLOW_VARIANT=$(FLOW_VARIANT)l ECO_FROM=$(FLOW_VARIANT)p
 	status=0; \
 	  $(MAKE) signoff-lock-run FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g || status=1; \
 	  $(MAKE) lock-timing lock-timing-fails FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g || status=1; \
