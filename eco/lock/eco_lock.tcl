@@ -196,22 +196,42 @@ foreach register [dict get $plan new_registers] {
   lappend added $inst
 }
 
-# Endpoints moved onto the patch
+# Endpoints moved onto the patch. The tree stage split each clock gate into parts of at most 16 registers
+# (flow/icg_split.tcl), named after the gate with _partN and enabled by the same net; the synthesis netlist knows
+# only the gate, so every part moves with it (the first trial, r27t, moved the gates alone, and a locked write
+# still reached region 0's registers behind a part).
+set parts [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_part\d+$} [$inst getName] -> gate]} {
+    dict lappend parts $gate $inst
+  }
+}
 set old_nets {}
+set moved_parts 0
 foreach entry [dict get $plan rewire] {
   set inst [$block findInst [dict get $entry instance]]
   if {$inst eq "NULL"} {
     lock_fail "no instance [dict get $entry instance]"
   }
-  set iterm [$inst findITerm [dict get $entry pin]]
-  set old [$iterm getNet]
+  set pin [dict get $entry pin]
+  set old [[$inst findITerm $pin] getNet]
   if {$old eq "NULL" || [$old getName] ne [dict get $entry old_net]} {
-    lock_fail "[dict get $entry instance]/[dict get $entry pin] is not on [dict get $entry old_net]"
+    lock_fail "[dict get $entry instance]/$pin is not on [dict get $entry old_net]"
   }
   lappend old_nets $old
-  connect $inst [dict get $entry pin] [plan_net [dict get $entry net]]
+  set net [plan_net [dict get $entry net]]
+  connect $inst $pin $net
+  if {[dict exists $parts [$inst getName]]} {
+    foreach part [dict get $parts [$inst getName]] {
+      if {[[$part findITerm $pin] getNet] ne $old} {
+        lock_fail "[$part getName]/$pin is not on [$old getName] with its gate"
+      }
+      connect $part $pin $net
+      incr moved_parts
+    }
+  }
 }
-puts "SSF LOCK: [llength [dict get $plan rewire]] pins moved onto the patch"
+puts "SSF LOCK: [llength [dict get $plan rewire]] pins moved onto the patch, and $moved_parts clock gate parts with them"
 
 # Gates that now drive nothing, and the nets left without pins
 set removable {^(A2O1A1|A2O1A1O1|AND|AO|AOI|BUF|HB|INV|MAJ|NAND|NOR|O2A1O1|OA|OAI|OR|TIE|XNOR|XOR)}
