@@ -5,7 +5,10 @@ translation unit. It looks up every AXI read and write address request by
 StreamID in a cached two-level stream table, checks its address against 20
 base/limit regions, and hands it to the translation unit with its security
 state, bypass flag, attribute overrides and fault code. Two lookups a clock,
-a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
+a hit in 7 cycles (8 with a bank conflict). From release 1.3 the design has a
+configuration lock, `CTRL.LOCK`, which holds the programmed state against
+every later write until the fab reset; it is made as an ECO on release 1.2's
+routed database (below). It is one flat hardened level on
 ASAP7 at 1.066 GHz, with about 59,000 placed instances (47,704 synthesised cells) and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
@@ -80,6 +83,23 @@ r26g with the corrected constraints; design review, DR-29 to DR-32).
 
 ## Status
 
+Release 1.3 (the configuration lock) is not made yet. The lock is specified
+(interface specification, Configuration lock; specification, Register file;
+design review, DR-33 to DR-37), the RTL, reference model and bench changes are
+patches in `eco/lock/` that `make lock-sources` applies to a copy, and the ECO
+stage is scripted (`make lock-eco`, then the flow's ECO pass, both in `make
+signoff`) with its own sign-off configuration, `signoff/ssf_lock.toml`. On the
+patched copy the bench passes all twelve runs with every lock case, 17 of 17
+hand-written lock mutants are caught (`make lock-mutants`), and the sign-off
+mutants are 27 of 30 and 19 of 20 with 98.24% of lines and 95.40% of branches
+covered; CI runs all of these. Two trials of the ECO stage on r27g (run
+records, Configuration lock ECO: trials on r27g) found and fixed four faults
+of the stage, and the first trial's layout misses setup by up to 324 ps on the
+patch's cones, which the ECO pass is there to repair. Not yet run: the whole
+stage with its ECO pass and its sign-off, the goals on the frozen figures
+that are to come from that trial, and the one release run from a clean
+checkout. Until then the figures below are release 1.2's.
+
 Release 1.2 is made from run r27g at commit bcd819f (release note) and is not
 signed off: its sign-off run ends SIGNOFF OPEN, and only SIGNOFF PASS signs
 off. Release 1.1 (run r26g, commit 23f026f) and release 1.0 (run r25f, commit
@@ -111,6 +131,15 @@ of release 1.2). Acceptance of the abstract in the top-level floorplan is the
 translation-unit owner's and is awaited; this repository claims nothing about
 it.
 
+Weaknesses of the lock, listed in the specification and the integration notes:
+the block does not enforce that the chip asserts `rst_fab_n` after every
+test-mode session and after any time `scan_en` was 1 (scan loads LOCK, and
+`scan_en` alone opens the region registers' clock gates past it, DR-34); a
+locking write whose fab reset falls within two clk_cfg edges of its
+acknowledge is acknowledged without `reg_err` and leaves LOCK at 0, so firmware
+reads `CTRL` back; a fill that takes `ERR_INJECT` in the same edge as the
+locking write is not a directed bench case.
+
 ## RTL freeze
 
 The RTL is frozen as of commit `2334584`: two reasoned changes after the freeze
@@ -128,7 +157,7 @@ stays as it is (design review, DR-9).
 
 | command | what it does |
 |---|---|
-| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants), the mutant proof, the model tests, the flow through global placement, the early sign-off of the placed database, the floorplan and scan check, the footprint check's negative test, the mode check on the placed database with its negative test, and the run comparison's negative test |
+| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants) for release 1.2's configuration and the lock's, the lock mutants, the mutant proof, both model tests, the flow through global placement, the early sign-off of the placed database, the floorplan and scan check, the footprint check's negative test, the mode check on the placed database with its negative test, and the run comparison's negative test |
 | `make bench` | the testbench through the sign-off command |
 | `make mutants` | bench, line and branch coverage and mutants through the sign-off command |
 | `make mutant-proof` | the proof that the surviving mutant at `rtl/ssf_mbist.sv` line 106 changes no output, and the same proof failing on a different edit there (`tests/mutants/`) |
@@ -136,7 +165,7 @@ stays as it is (design review, DR-9).
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make cts route finish` | clock trees, global and detailed routing, fill and the GDS (`FLOW_VARIANT` names the run folder) |
 | `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`: setup in rounds of sizing and Vt swaps with a new extraction after each, useful skew on clock gates by `flow/eco_skew.tcl`, hold and slew), routing along A's guides, fill and the GDS as run B |
-| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, the mode check, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 190 minutes to Af on 8 threads in r27, 221 to the end of Ag's checks |
+| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, the mode check, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 190 minutes to Af on 8 threads in r27, 221 to the end of Ag's checks. Then the lock ECO on Ag as run Ap, the flow's ECO pass on it as run Al, the lock configuration's sign-off run on Al, its before-and-after timing and the same project checks (not yet run as a whole) |
 | `make tree-report FLOW_VARIANT=A` | clock arrival spread, clock slew and gate-enable slack of A's tree-stage database at SS and TT |
 | `make ir-stated-load FLOW_VARIANT=A` | static drop at 1.25 times the stated load, solved per rail on the map of a whole sign-off run's instance powers scaled by class, with the worst point's split by layer and a picture per rail (`flow/ir_stated_load.py`; `tests/ir_stated_load_fails.sh`, run by `make layout-check-tests`, is its negative test) |
 | `make footprint-check FLOW_VARIANT=A`, `make footprint-check-fails` | run A's LEF abstract against release 1.0's outline, pins and supply shapes (`flow/footprint_r25f.tsv`), and the check seen to fail on moved pins (in CI) |
@@ -145,13 +174,18 @@ stays as it is (design review, DR-9).
 | `make scan-shift`, `make four-state` (`DFT_DB=...`) | shift through the twelve chains, and the Icarus reset check, on a flow database (the newest placed one by default) |
 | `make tap-mbist`, `make tap-mbist-fault` (`DFT_DB=...`) | March C- started and read through the TAP pins of a netlist with the sequence of the test procedures, and the same with each macro faulted in turn |
 | `make compare-runs VARIANT_A=A VARIANT_B=B` (`COMPARE_A=`, `COMPARE_B=` results folders), `make compare-runs-fails` | the stage outputs of two `make signoff` runs (synthesis netlist, placed, tree, global and detailed route databases, and each of Ae, Af and Ag's final database, DEF, netlist, SPEF and GDS) by MD5 sum, and where the bytes differ by content without the dates that tools stamp in (`flow/compare_runs.py`) |
+| `make lock-sources` | the frozen RTL, bench, model and model tests copied to `build/eco/lock/src/` with the patches of `eco/lock/` applied, and a `design.json` naming the copy |
+| `make lock-eco FLOW_VARIANT=B LOCK_FROM=A` | the configuration lock as an ECO on run A's final database, as run B: the patched copy synthesized with the frozen script, the changed endpoints found (`eco/lock/cone_diff.py`), the patch copied in, LOCK stitched after `CTRL.EN`, the patch's nets repaired, the block routed again along the old guides, fill and the GDS (`eco/lock/eco_lock.tcl`, `eco/lock/eco_lock_route.tcl`) |
+| `make lock-timing FLOW_VARIANT=B LOCK_FROM=A`, `make lock-timing-fails` | every endpoint's setup and hold in the four modes at SS and FF on A and B, the before-and-after table and the endpoints made worse (`eco/lock/timing_compare.py`), and the table seen to fail |
+| `make lock-frozen-except FLOW_VARIANT=B LOCK_FROM=A` | the lock configuration's `[frozen]` table from the actual difference of A's and B's databases, with the cells by kind (`eco/lock/frozen_except.py`, writes `signoff/ssf_lock_frozen.toml`) |
+| `make lock-bench`, `make lock-mutants`, `make lock-mutants-fails`, `make lock-model-test` | the lock configuration's sign-off groups of the sources with coverage and mutants, the hand-written lock mutants and their negative test, and the patched model's tests (all in CI) |
 | `make record-images FLOW_VARIANT=A` | the finish stage's pictures of run A, scaled into `runs/` |
 | `make views FLOW_VARIANT=A`, `make views-check`, `make views-top` (each check with its `-fails` target) | the hand-off views of run A in `build/views/A/` (GDS, LEF, netlists, SPEF, SDC, late and early Liberty), their check against the flat timing on both sides, and a top level that places and routes to the abstract (`doc/views.rst`) |
 
 Tools this project needs, all installed on the machine: the `signoff`
 command (the project's sign-off, which only a SIGNOFF PASS signs off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
-read_slang, SymbiYosys with ABC (`make mutant-proof`), Verilator, Icarus Verilog, OpenROAD, KLayout, Python 3 with pytest, NumPy and SciPy
+read_slang, SymbiYosys with ABC (`make mutant-proof`), Verilator, Icarus Verilog, OpenROAD, KLayout, GNU patch, Python 3 with pytest, NumPy and SciPy
 (`requirements-dev.txt`), and rumur from Debian for `make model`. `build/` holds
 every result and may be a link to a cache folder. A flow stage is redone when
 the content of one of its inputs changes (MD5 stamps in `build/stamps/`), not
@@ -162,7 +196,8 @@ it was made from.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `ssf.sv` is the top |
+| `rtl/` | SystemVerilog, one module per file; `ssf.sv` is the top (release 1.2, frozen) |
+| `eco/lock/` | release 1.3: the lock's patches to the RTL, bench and model, and the ECO stage's scripts |
 | `sim/macros/` | behavioural models of the three fakeram macros |
 | `tb/` | the self-checking testbench |
 | `model/` | Python reference model, trace checker, Murphi models |
