@@ -400,8 +400,11 @@ their ``+test=`` argument.
        listed. The port registers' clock latency is compared with r27g at SS
        and FF.
      - ``make lock-timing`` (every endpoint in every mode at SS and FF before
-       and after), the ECO's sign-off run and its port skew item (run record
-       "Configuration lock ECO").
+       and after) and the ECO's sign-off run with its port skew item. In the
+       trial r27t the ECO's routing took ``u_aw_ingress.ready_q`` from +2.1
+       to -5.0 ps, as this row expects, beside the patch's own misses (run
+       records, Configuration lock ECO: trials on r27g); the whole stage with
+       the ECO pass that repairs them has not been run yet.
    * - DR-36
      - From release 1.3. The ``except`` list and the goals were to be set
        from the patch's synthesis. The layout also removes the dead gates of
@@ -414,8 +417,11 @@ their ``+test=`` argument.
        against r27g (``make lock-frozen-except``), grouped by kind with a
        reason each; the goals are fixed from the trial's breakdown before the
        release run.
-     - The trial's breakdown in the run record; the ECO's sign-off run
-       (frozen and goals).
+     - The trial's breakdown in the run record (r27t: 158 gates removed, one
+       start cell resized and moved, the LOCK sink; patch, repair and filler
+       cells are no change to the frozen checks, which fail on a listed name
+       that matches nothing); frozen passed 7 of 7 on r27t. The goals are not
+       fixed yet: they are to come from a trial of the whole stage.
    * - DR-37
      - From release 1.3. LOCK stitched after its nearest neighbour may follow
        a clk_cfg flop in the east column and add clk_cfg to clk_fab links
@@ -424,5 +430,6 @@ their ``+test=`` argument.
      - LOCK goes directly after ``CTRL.EN``, in its domain and on its clock
        leaf. The stitching step fails on a link between domains without a
        latch.
-     - ``make scan-shift`` on the ECO netlist (12 chains); shift hold at FF
-       in the ECO's sign-off run.
+     - ``make scan-shift`` on the ECO netlist: 12 of 12 chains, 788 to 790
+       flops, on r27t; shift hold at FF in the ECO's sign-off run (+8.5 ps on
+       r27t in the project's timing table).

@@ -197,14 +197,31 @@ foreach register [dict get $plan new_registers] {
 }
 
 # Endpoints moved onto the patch. The tree stage split each clock gate into parts of at most 16 registers
-# (flow/icg_split.tcl), named after the gate with _partN and enabled by the same net; the synthesis netlist knows
-# only the gate, so every part moves with it (the first trial, r27t, moved the gates alone, and a locked write
-# still reached region 0's registers behind a part).
+# (flow/icg_split.tcl), named after the gate with _partN and enabled by the same net or a buffer of it; the
+# synthesis netlist knows only the gate, so every part moves with it (the first trial, r27t, moved the gates alone,
+# and a locked write still reached region 0's registers behind a part).
 set parts [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(.*)_part\d+$} [$inst getName] -> gate]} {
     dict lappend parts $gate $inst
   }
+}
+# The net ahead of any buffers that drive a net: placement repair buffered some enables, so a part may hang on a
+# buffer of its gate's enable
+proc buffer_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
 }
 set old_nets {}
 set moved_parts 0
@@ -223,9 +240,11 @@ foreach entry [dict get $plan rewire] {
   connect $inst $pin $net
   if {[dict exists $parts [$inst getName]]} {
     foreach part [dict get $parts [$inst getName]] {
-      if {[[$part findITerm $pin] getNet] ne $old} {
-        lock_fail "[$part getName]/$pin is not on [$old getName] with its gate"
+      set part_net [[$part findITerm $pin] getNet]
+      if {[buffer_root $part_net] ne [buffer_root $old]} {
+        lock_fail "[$part getName]/$pin is not on [$old getName], or behind buffers from the same net, with its gate"
       }
+      lappend old_nets $part_net
       connect $part $pin $net
       incr moved_parts
     }
