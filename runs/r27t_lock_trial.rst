@@ -130,9 +130,13 @@ worst path runs from ``u_reg_port.acc_addr[5]`` through nine patch gates to
 gates come from a synthesis netlist that no placement repair has seen, x1
 gates over the register file's spread, and the patch's repair at placement
 parasitics, held to the patch's nets, resized 5 cells and left the rest
-("Unable to repair all setup violations"). So the flow's ECO pass
-(``flow/eco.tcl``) now follows the patch in ``make signoff``, repairing at the
-parasitics extracted from the wires as it does for the routed flow.
+("Unable to repair all setup violations"). The repair has to work at the
+parasitics extracted from the patch's wires. The flow's ECO pass
+(``flow/eco.tcl``) does that for the routed flow and was tried on r27t as
+r27u, but it can't serve the lock: its useful skew puts delay buffers into the
+clock tree, which the ECO's frozen table keeps, and its setup rounds resize
+start cells on any path under its 25 ps guard band. A repair held to the
+patch's nets at extracted parasitics is the next step; it is not written.
 
 The whole sign-off run on r27t (``signoff run signoff/ssf_lock.toml -D
 variant=r27t -D start=r27g``) read: frozen 7 of 7 (159 placement changes and
@@ -166,7 +170,7 @@ Two causes, both in the stage, both fixed:
   not on its gate's enable net.
 
 The ECO pass on r27t (r27u) was stopped after its repair had started, since
-r27t is wrong in function.
+r27t is wrong in function and the pass does not keep the clock tree.
 
 Second trial (r27v)
 ===================
@@ -179,4 +183,4 @@ What was not run
 The views, the views check, views-top and the footprint check, the mode check
 and the drop at the stated load were not run on r27t or r27v. The ECO's goals
 on the frozen figures are not yet fixed: they are to come from a trial of the
-whole stage, patch and ECO pass, on r27g.
+whole stage, with the patch's repair at extracted parasitics, on r27g.

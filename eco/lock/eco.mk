@@ -98,18 +98,17 @@ lock-timing:
 lock-timing-fails:
 	sh eco/lock/timing_compare_fails.sh $(LOCK_TIMING)/$(LOCK_FROM)
 
-# Release 1.3 in make signoff: the patch as $(FLOW_VARIANT)p on $(FLOW_VARIANT)g, the flow's ECO pass (flow/eco.tcl) on
-# it as $(FLOW_VARIANT)l, then that variant's own sign-off run with its record, the before-and-after timing and the
-# project's checks on its layout and netlist. The patch's repair, held to the patch's nets at placement parasitics,
-# left its cones up to 324 ps short at SS in the trial (r27t): they come from a synthesis netlist that no
-# placement repair has seen, with x1 gates over the register file's spread. The ECO pass repairs them at the
-# parasitics extracted from their wires, as it repairs the routed flow.
+# Release 1.3 in make signoff: the lock ECO as $(FLOW_VARIANT)l on $(FLOW_VARIANT)g, its own sign-off run with its
+# record, the before-and-after timing and the project's checks on its layout and netlist. The patch's repair, held
+# to the patch's nets at placement parasitics, left its cones up to 324 ps short at SS in the trial r27t: they come
+# from a synthesis netlist that no placement repair has seen, x1 gates over the register file's spread. A repair of
+# the patch's nets at the parasitics extracted from their wires is still to be written. The flow's ECO pass
+# (flow/eco.tcl) can't serve: its useful skew puts delay buffers into the clock tree, which the frozen table keeps.
 LOCK_CONFIG = signoff/ssf_lock.toml
 LOCK_SIGNOFF_OUT = build/signoff/lock
 .PHONY: signoff-lock signoff-lock-run
 signoff-lock:
-	$(MAKE) lock-eco FLOW_VARIANT=$(FLOW_VARIANT)p LOCK_FROM=$(FLOW_VARIANT)g
-	$(MAKE) eco FLOW_VARIANT=$(FLOW_VARIANT)l ECO_FROM=$(FLOW_VARIANT)p
+	$(MAKE) lock-eco FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g
 	status=0; \
 	  $(MAKE) signoff-lock-run FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g || status=1; \
 	  $(MAKE) lock-timing lock-timing-fails FLOW_VARIANT=$(FLOW_VARIANT)l LOCK_FROM=$(FLOW_VARIANT)g || status=1; \

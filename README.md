@@ -87,18 +87,22 @@ Release 1.3 (the configuration lock) is not made yet. The lock is specified
 (interface specification, Configuration lock; specification, Register file;
 design review, DR-33 to DR-37), the RTL, reference model and bench changes are
 patches in `eco/lock/` that `make lock-sources` applies to a copy, and the ECO
-stage is scripted (`make lock-eco`, then the flow's ECO pass, both in `make
-signoff`) with its own sign-off configuration, `signoff/ssf_lock.toml`. On the
+stage is scripted (`make lock-eco`, in `make signoff`) with its own sign-off
+configuration, `signoff/ssf_lock.toml`. On the
 patched copy the bench passes all twelve runs with every lock case, 17 of 17
 hand-written lock mutants are caught (`make lock-mutants`), and the sign-off
 mutants are 27 of 30 and 19 of 20 with 98.24% of lines and 95.40% of branches
 covered; CI runs all of these. Two trials of the ECO stage on r27g (run
-records, Configuration lock ECO: trials on r27g) found and fixed four faults
-of the stage, and the first trial's layout misses setup by up to 324 ps on the
-patch's cones, which the ECO pass is there to repair. Not yet run: the whole
-stage with its ECO pass and its sign-off, the goals on the frozen figures
-that are to come from that trial, and the one release run from a clean
-checkout. Until then the figures below are release 1.2's.
+records, Configuration lock ECO: trials on r27g) found and fixed six faults
+of the stage. Its layout still misses setup by up to 324 ps at SS on the
+patch's cones (trial r27t), because the copied gates come from a synthesis
+netlist that no placement repair has seen. A repair of the patch's nets at
+the parasitics extracted from their wires is the next step and is not
+written; the flow's ECO pass can't serve, since its useful skew would change
+the clock tree that the frozen table keeps. Not yet run: that repair, the
+ECO's sign-off on a layout that meets timing, the goals on the frozen figures
+that are to come from it, and the one release run from a clean checkout.
+Until then the figures below are release 1.2's.
 
 Release 1.2 is made from run r27g at commit bcd819f (release note) and is not
 signed off: its sign-off run ends SIGNOFF OPEN, and only SIGNOFF PASS signs
@@ -165,7 +169,7 @@ stays as it is (design review, DR-9).
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make cts route finish` | clock trees, global and detailed routing, fill and the GDS (`FLOW_VARIANT` names the run folder) |
 | `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`: setup in rounds of sizing and Vt swaps with a new extraction after each, useful skew on clock gates by `flow/eco_skew.tcl`, hold and slew), routing along A's guides, fill and the GDS as run B |
-| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, the mode check, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 190 minutes to Af on 8 threads in r27, 221 to the end of Ag's checks. Then the lock ECO on Ag as run Ap, the flow's ECO pass on it as run Al, the lock configuration's sign-off run on Al, its before-and-after timing and the same project checks (not yet run as a whole) |
+| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, the mode check, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 190 minutes to Af on 8 threads in r27, 221 to the end of Ag's checks. Then the lock ECO on Ag as run Al, the lock configuration's sign-off run on Al, its before-and-after timing and the same project checks (not yet run as a whole; Al misses setup until the patch's repair at extracted parasitics is written) |
 | `make tree-report FLOW_VARIANT=A` | clock arrival spread, clock slew and gate-enable slack of A's tree-stage database at SS and TT |
 | `make ir-stated-load FLOW_VARIANT=A` | static drop at 1.25 times the stated load, solved per rail on the map of a whole sign-off run's instance powers scaled by class, with the worst point's split by layer and a picture per rail (`flow/ir_stated_load.py`; `tests/ir_stated_load_fails.sh`, run by `make layout-check-tests`, is its negative test) |
 | `make footprint-check FLOW_VARIANT=A`, `make footprint-check-fails` | run A's LEF abstract against release 1.0's outline, pins and supply shapes (`flow/footprint_r25f.tsv`), and the check seen to fail on moved pins (in CI) |
