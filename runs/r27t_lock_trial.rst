@@ -175,7 +175,53 @@ r27t is wrong in function and the pass does not keep the clock tree.
 Second trial (r27v)
 ===================
 
-r27v is the stage with both fixes, on r27g again.
+r27v is the stage with both fixes, on r27g again (``make lock-eco
+FLOW_VARIANT=r27v LOCK_FROM=r27g FLOW_CORES=8``, working tree at c969983). A
+first start stopped at once, as it must: the parts of region 0's word 0 hang
+on a buffer of the gate's enable (placement repair buffered some enables), so
+the stage now follows a part's enable back through buffers to the gate's.
+
+.. code-block:: text
+
+   numbered registers: 10 frozen, 10 patched, 10 paired
+   SSF LOCK: 133 pins moved onto the patch, and 205 clock gate parts with them
+   SSF LOCK: 536 nets changed by the patch, 62143 start cells held
+   [INFO RSZ-0038] Inserted 36 buffers in 18 nets.
+   [INFO RSZ-0051] Resized 29 instances: 5 up, 0 up match, 0 down, 24 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Cells by kind (r27v against r27g): 259 patch gates, the LOCK register and 36
+repair buffers added; 317 gates removed, among them 61 buffers that fed the
+parts' old enables (no old hold cells); 10 start cells resized and one of them
+moved; 1,321 filler and decap cells added or removed and 288 resized. The
+committed ``signoff/ssf_lock_frozen.toml`` is r27v's.
+
+.. image:: r27v_touched.png
+   :alt: cells added (red) and removed (blue) by the lock ECO in r27v
+
+Timing of r27v against r27g (``eco/lock/timing_compare.py``):
+
+.. code-block:: text
+
+   mode     corner  setup before  setup after  hold before  hold after  endpoints before/after
+   func     ss             2.10      -324.00        22.75       25.26  21300/21302
+   func     ff           194.51       188.18         9.58        6.96  21300/21302
+   mbist    ss             2.10      -324.00        22.75       25.26  22002/22004
+   capture  ss             2.10      -324.00        22.75       25.26  21185/21188
+   shift    ss          4057.33      4059.19        22.75       25.26  22094/22097
+   shift    ff          4337.16      4334.75         9.58        6.96  22094/22097
+   LOCK TIMING FAIL
+
+Setup misses on 308 endpoints at SS in func, mbist and capture, now the
+region words' gates and their parts as well (77 gates, 191 parts), the
+``STRTAB_BASE`` bits and the other locked registers; the parts' enables, which
+placement repair had buffered, now hang directly on the patch's enable nets
+(worst slew 610 ps at a part's ENA, 211 pins over the 320 ps limit at SS).
+Hold stays positive: +7.0 ps at FF in every mode (+9.6 in r27g). The worst
+input path of r27g, ``aw_valid`` to ``u_aw_ingress.ready_q``, reads +5.2 ps
+at SS in r27v (+2.1 in r27g, -5.0 in r27t): the routing of the whole block
+along the old guides moves it by several ps either way, as DR-35 expects. The scan
+shift on r27v's final netlist passed through all 12 chains (788 to 790 flops).
 
 What was not run
 ================
