@@ -123,6 +123,10 @@ ignored, until ``rst_fab_n`` clears the lock. ``rst_cfg_n`` leaves it. The lock
 adds no port and no fault code, and the register port gives no error for an
 ignored write, so firmware that must know the lock is set reads ``CTRL`` back.
 
+Release 1.3 is not made yet, so no views of it exist; the views, figures and
+budgets in these notes are release 1.2's, and the lock ECO keeps the ports,
+pins, outline and clock tree (its frozen table).
+
 The chip must assert ``rst_fab_n`` after every test-mode session, and after
 any time ``scan_en`` was 1, before functional use. Scan shift and capture load
 LOCK and every locked register, and ``scan_en`` alone opens the region

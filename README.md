@@ -93,9 +93,11 @@ patched copy the bench passes all twelve runs with every lock case, 17 of 17
 hand-written lock mutants are caught (`make lock-mutants`), and the sign-off
 mutants are 27 of 30 and 19 of 20 with 98.24% of lines and 95.40% of branches
 covered; CI runs all of these. Two trials of the ECO stage on r27g (run
-records, Configuration lock ECO: trials on r27g) found and fixed six faults
-of the stage. Its layout still misses setup by up to 324 ps at SS on the
-patch's cones (trial r27t), because the copied gates come from a synthesis
+records, Configuration lock ECO: trials on r27g, r27t and r27v) found and
+fixed the stage's faults listed there; in r27v the scan shift, the frozen
+checks, the bench and LVS pass on the ECO's layout. Its layout still misses
+setup by up to 324 ps at SS on the patch's cones (r27t and r27v), because the
+copied gates come from a synthesis
 netlist that no placement repair has seen. A repair of the patch's nets at
 the parasitics extracted from their wires is the next step and is not
 written; the flow's ECO pass can't serve, since its useful skew would change
