@@ -217,6 +217,31 @@ region words' gates and their parts as well (77 gates, 191 parts), the
 ``STRTAB_BASE`` bits and the other locked registers; the parts' enables, which
 placement repair had buffered, now hang directly on the patch's enable nets
 (worst slew 610 ps at a part's ENA, 211 pins over the 320 ps limit at SS).
+The whole sign-off run on r27v (``signoff run signoff/ssf_lock.toml -D
+variant=r27v -D start=r27g``, 28 minutes) ended SIGNOFF FAIL with 24 checks
+passed. Passed: the bench (17 of 17), gate simulation of the synthesized and
+the final netlist (24 of 24, every lock case of the bench on the ECO netlist),
+``rtl`` (the ECO netlist against the patched RTL, 7 of 7; 190 of 29,714
+compare points rest on random cycles), frozen (7 of 7), coverage, crossings,
+clocks, constraints, exceptions, LVS, DRC, routing, power and IR drop.
+Failed: slack and electrical as above; ``record``, since ``runs/signoff.csv``
+has no row for ``ssf_lock`` yet; and ``equiv``:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 1707 s
+     registers: 68 of 9492 registers' next states are undecided: g_bank[0].u_bank.res_data_uncorrectable,
+     g_bank[0].u_bank.res_entry[10], ... and 63 more
+     427 of 427 outputs, 9492 of 9492 clocks and resets, 811 of 811 macro inputs proved equal
+
+No register differs now (1,807 in r27t). The 68 undecided ones are the banks'
+result registers behind the ECC correction, which ABC mapped differently in
+the patched synthesis; release 1.2's equivalence compared the layout with its
+own synthesis. Whether a larger ``patience`` decides them was not tried. The
+goals were open on the outline alone. The frozen figures of r27v are
+cells_added 296, cells_removed 317, cells_resized 10, cells_moved 1 and
+nets_rerouted 30,409.
+
 Hold stays positive: +7.0 ps at FF in every mode (+9.6 in r27g). The worst
 input path of r27g, ``aw_valid`` to ``u_aw_ingress.ready_q``, reads +5.2 ps
 at SS in r27v (+2.1 in r27g, -5.0 in r27t): the routing of the whole block

@@ -46,4 +46,4 @@ r27f,2026-12-26,bcd819f,6_final (GDS),-0.66 (mode constraints at SS; flow figure
 r27g,2026-12-26,bcd819f,6_final (GDS),+2.1,0,"+9.6 (FF, every mode; shift +22.7 SS, +9.6 FF with every register clocked)",0,0 (routing 6 of 6 items; drc and lvs pass),8831.1 cells + 7820.4 macros,58688 placed (47704 synthesised),46.4,"REGIONS 20; layout of release 1.2, content equal to r26g; last-miss stage swapped u_aw_ingress.ready_q to SLVT (hold 9.58 ps at FF after); whole sign-off run with --record: SIGNOFF OPEN, 26 passed, only the outline goal open; setup +2.1 ps SS, outputs +31.2 ps, shift setup +4.057 ns SS at a clock gate's SE (was 4.485 ns on a data pin with 1.1's constraints), shift outputs +4.468 ns, hold +9.6 ps FF, timed endpoints 84,495 (83,748 in r26g: 747 gate enable checks added), clock slew 53.7 ps TT, port skew 38.4 ps, electrical met (315.2 ps), power 62.96 mW, IR 1.21% VDD / 1.24% VSS, at 1.25 times the stated load 2.10% / 2.29%; mutants 27 of 30 and 19 of 20, coverage 98.2% / 95.2%; project checks: mode check PASS (0 stopped arcs, 9,506 of 9,506 register clock pins with their active edge, four modes at SS and FF), SLVT 8.12%, floorplan and scan targets met, footprint PASS, clk_fab spread 69.0 ps SS / 53.9 ps FF (MISS, pending), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9, drop at the stated load pass; views check PASS (largest gap 0.22 ps), views-top 15 of 15 pins, 0 markers; runs/r27_release.rst"
 r27t,2026-12-26,3d906b1 (working tree),6_final (GDS),-324.4,,+8.5 (FF),0,0,,,,"REGIONS 20; lock ECO trial on r27g (make lock-eco FLOW_VARIANT=r27t LOCK_FROM=r27g FLOW_CORES=8, working tree, r27g hard-linked): 140 generic endpoints changed, 259 patch gates, 158 dead gates removed, 58 repair buffers; whole block routed again along the old guides, 0 violations; setup -324.4 ps SS (115 endpoints, the patch cones and u_aw_ingress.ready_q -5.0), hold +8.5 FF; sign-off: frozen 7 of 7, equivalence failed (numbered registers), gate simulation failed in test=ecc (clock gate parts kept the old enable); scan shift 12 of 12; runs/r27t_lock_trial.rst"
 r27u,2026-12-26,3d906b1 (working tree),stopped in ECO pass,,,,,,,,,"flow's ECO pass on r27t, stopped during its repair because r27t is wrong in function; runs/r27t_lock_trial.rst"
-r27v,2026-12-26,c969983 (working tree),6_final (GDS),-324.0,,"+7.0 (FF, every mode)",0,0,,,,"REGIONS 20; lock ECO second trial on r27g with the numbered registers renamed and the clock gate parts moved with their gates (205 parts): 259 patch gates, 317 removed (61 buffers of the parts' old enables), 36 repair buffers, 10 start cells resized (1 moved); routed again along the old guides, 0 violations, 0 antenna violations; setup -324.0 ps SS on 308 endpoints, all in u_regfile (the patch's cones and the parts' enables; 211 pins over the slew limit at SS); u_aw_ingress.ready_q +5.2 ps; hold +7.0 FF; sign-off: frozen 7 of 7, bench 17 of 17, coverage, crossings, LVS, macros pass; scan shift 12 of 12; runs/r27t_lock_trial.rst"
+r27v,2026-12-26,c969983 (working tree),6_final (GDS),-324.0,,"+7.0 (FF, every mode)",0,0,,,,"REGIONS 20; lock ECO second trial on r27g with the numbered registers renamed and the clock gate parts moved with their gates (205 parts): 259 patch gates, 317 removed (61 buffers of the parts' old enables), 36 repair buffers, 10 start cells resized (1 moved); routed again along the old guides, 0 violations, 0 antenna violations; setup -324.0 ps SS on 308 endpoints, all in u_regfile (the patch's cones and the parts' enables; 211 pins over the slew limit at SS); u_aw_ingress.ready_q +5.2 ps; hold +7.0 FF; sign-off SIGNOFF FAIL, 24 passed: frozen 7 of 7, bench 17 of 17, gate simulation 24 of 24, rtl 7 of 7, crossings, LVS, DRC, routing, power, IR pass; failed slack, electrical, record (no ssf_lock row yet) and equiv (68 registers undecided, none differing); frozen figures cells_added 296, cells_removed 317, cells_resized 10, cells_moved 1, nets_rerouted 30409; scan shift 12 of 12; runs/r27t_lock_trial.rst"
