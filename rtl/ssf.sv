@@ -199,6 +199,8 @@ module ssf
   logic [1:0]                   head_faulted;
   logic [1:0][3:0]              head_fault;
   logic [1:0][SLOTS-1:0]        parked_slots;
+  logic [1:0]                   push_faulted;
+  logic [1:0]                   requeue_faulted;
   logic [1:0]                   push_valid;
   logic [1:0][SLOT_W-1:0]       push_slot;
   logic [1:0][SID_W-1:0]        push_sid;
@@ -455,6 +457,8 @@ module ssf
     .head_faulted   (head_faulted[0]),
     .head_fault     (head_fault[0]),
     .parked_slots   (parked_slots[0]),
+    .push_faulted   (push_faulted[0]),
+    .requeue_faulted(requeue_faulted[0]),
     .push_valid     (push_valid[0]),
     .push_slot      (push_slot[0]),
     .push_sid       (push_sid[0]),
@@ -503,6 +507,8 @@ module ssf
     .replay_take    (replay_take[0]),
     .replay_block   (replay_block[0]),
     .parked_slots   (parked_slots[0]),
+    .push_faulted   (push_faulted[0]),
+    .requeue_faulted(requeue_faulted[0]),
     .wr_valid       (wr_valid[0]),
     .wr_sid         (wr_sid[0]),
     .wr_ready       (wr_ready[0]),
@@ -539,6 +545,8 @@ module ssf
     .head_faulted   (head_faulted[1]),
     .head_fault     (head_fault[1]),
     .parked_slots   (parked_slots[1]),
+    .push_faulted   (push_faulted[1]),
+    .requeue_faulted(requeue_faulted[1]),
     .push_valid     (push_valid[1]),
     .push_slot      (push_slot[1]),
     .push_sid       (push_sid[1]),
@@ -587,6 +595,8 @@ module ssf
     .replay_take    (replay_take[1]),
     .replay_block   (replay_block[1]),
     .parked_slots   (parked_slots[1]),
+    .push_faulted   (push_faulted[1]),
+    .requeue_faulted(requeue_faulted[1]),
     .wr_valid       (wr_valid[1]),
     .wr_sid         (wr_sid[1]),
     .wr_ready       (wr_ready[1]),

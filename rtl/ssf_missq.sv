@@ -39,8 +39,11 @@ module ssf_missq
   input  logic                replay_take,
   output logic                replay_block,
 
-  // Slots parked and not replaying, for the sync marks
+  // Slots parked without a fault code and not replaying, for the sync marks
   output logic [SLOTS-1:0]    parked_slots,
+  // The request parking or going back to the queue now takes a fault code
+  output logic                push_faulted,
+  output logic                requeue_faulted,
 
   // Tracker requests and completion broadcast
   output logic                wr_valid,
@@ -109,6 +112,9 @@ module ssf_missq
 
   // A miss parked in the cycle of its StreamID's broadcast takes it as well
   assign push_broadcast = wd_valid & ~push_done & (push_sid == wd_sid);
+
+  assign push_faulted = push_broadcast & (outcome == FAULTED);
+  assign requeue_faulted = wd_valid & (wd_sid == entry_sid[head_q]) & (outcome == FAULTED);
 
   assign request_taken = request_q & wr_ready;
   assign request_dropped = request_q & broadcast_hit[request_index_q];
@@ -218,7 +224,7 @@ module ssf_missq
   always_comb begin
     parked_slots = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (used_q[e] && !(replaying_q && head_q == PTR_W'(e))) begin
+      if (used_q[e] && state_q[e] != FAULTED && !(replaying_q && head_q == PTR_W'(e))) begin
         parked_slots[entry_slot[e]] = 1'b1;
       end
     end

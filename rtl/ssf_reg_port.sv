@@ -157,7 +157,9 @@ module ssf_reg_port (
   logic       rdata_clk;
 
   assign fab_start = (fab_state == F_IDLE) && req_fab && armed;
-  assign fab_refuse = (fab_state == F_IDLE) && req_fab && !armed;
+  // Not in reset: the held read data and error of an acknowledged access stay
+  // as they are until the front end has taken them and its request has fallen
+  assign fab_refuse = fab_rst_n && (fab_state == F_IDLE) && req_fab && !armed;
 
   always_ff @(posedge clk_fab) begin
     if (!fab_rst_n) begin

@@ -40,6 +40,8 @@ module ssf_result
   input  logic                head_faulted,
   input  logic [3:0]          head_fault,
   input  logic [SLOTS-1:0]    parked_slots,
+  input  logic                push_faulted,
+  input  logic                requeue_faulted,
   output logic                push_valid,
   output logic [SLOT_W-1:0]   push_slot,
   output logic [SID_W-1:0]    push_sid,
@@ -271,7 +273,8 @@ module ssf_result
   assign take_valid = pop;
   assign take_slot = head_q;
 
-  // Sync marks on every slot that is in the pipeline or the output queue
+  // Sync marks on every slot that is in the pipeline, in the output queue or parked
+  // with a fault code; a mark clears when the TU takes the slot or it parks without one
   logic [SLOTS-1:0] mark_q;
   logic [SLOTS-1:0] mark_clear;
 
@@ -280,7 +283,7 @@ module ssf_result
     if (pop) begin
       mark_clear[head_q] = 1'b1;
     end
-    if (park || head_requeue) begin
+    if ((park && !push_faulted) || (head_requeue && !requeue_faulted)) begin
       mark_clear[rr_slot_q] = 1'b1;
     end
   end
