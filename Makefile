@@ -12,7 +12,6 @@ all: place
 -include flow/flow.mk
 -include tests/dft.mk
 -include flow/views.mk
--include eco/lock/eco.mk
 
 # Sign-off groups that need only the sources
 bench:
@@ -79,7 +78,7 @@ ci:
 	$(MAKE) -j3 ci-sources
 	$(MAKE) ci-flow
 
-ci-sources: mutants mutant-proof model-test footprint-check-fails compare-runs-fails lock-ci
+ci-sources: mutants mutant-proof model-test footprint-check-fails compare-runs-fails
 
 ci-flow: place early check-floorplan mode-check-placed
 

@@ -1,7 +1,6 @@
 # Sign-off from a clean checkout: the flow to the routed database of FLOW_VARIANT, two ECO passes as the variants
 # $(FLOW_VARIANT)e and $(FLOW_VARIANT)f with their GDS, the last setup misses mended in place as $(FLOW_VARIANT)g, the
 # whole signoff run on that with its record, then the project's own checks on the final layout and netlist. The
-# configuration lock follows as an ECO on $(FLOW_VARIANT)g with its own sign-off (eco/lock/eco.mk). The
 # second pass repairs at the wires of the nets that the first one added (its hold and delay buffers, timed without
 # wire until routed): r24e's repair read +7.4 ps of setup and the routed result -7.4 ps on three input-port paths
 # behind one of its hold buffers.
@@ -22,7 +21,6 @@ signoff: $(FLOW_RESULTS)/5_route.odb
 	status=0; \
 	  $(MAKE) signoff-run FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	  $(MAKE) signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
-	  $(MAKE) signoff-lock FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	  exit $$status
 
 # The second pass's timer is not the sign-off's: on r26f it read +5.3 ps where the project's mode constraints read

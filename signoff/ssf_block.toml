@@ -82,8 +82,8 @@ names = ["wlk_rlast", "reg_addr[0]", "reg_addr[1]"]
 reason = "every walk read is one beat, so wlk_rlast is ignored; register addresses are word aligned, so reg_addr bits 1:0 are ignored (interface specification, walk read port and register port)"
 
 # Clock-domain crossings. The register port and the BIST status are two-flop synchronizers; the fields that travel
-# with them are held stable and are captured through a clock gate whose enable follows from the synchronized
-# request or acknowledge (specification, register port and MBIST; design review, DR-7)
+# with them are held stable and are taken by a flop enabled from the synchronized request or acknowledge
+# (specification, register file and MBIST; design review, DR-7 and DR-11)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.req_cfg", "u_reg_port.ack_fab", "u_fab_reset.second", "u_tap.mbist_start", "u_mbist.busy", "u_mbist.done", "u_mbist.fail"]
@@ -92,7 +92,7 @@ reason = "register port request (clk_cfg to clk_fab) and acknowledge (back), the
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.field_we", "u_reg_port.field_addr", "u_reg_port.field_wdata", "u_reg_port.rdata_fab", "u_reg_port.err_fab"]
-reason = "held fields: the access fields stay stable from the request until the acknowledge and are taken in clk_fab through the access clock gate, enabled from the synchronized request; read data and error stay stable from the acknowledge until the request falls and are taken in clk_cfg through the read-data clock gate, enabled from the synchronized acknowledge"
+reason = "held fields: the access fields stay stable from the request until the acknowledge and are taken in clk_fab through the access clock gate, enabled from the synchronized request; read data and error are loaded only with the acknowledge's rise, never while the fab reset is asserted, and stay stable until the request has fallen (a fab reset of the specification's minimum length ends after the front end has dropped its request), and reg_rdata and reg_err take them in clk_cfg as flops enabled by the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
