@@ -356,80 +356,3 @@ their ``+test=`` argument.
        exception is written.
      - Run record "Shift timing of r26g with the corrected constraints"
        (listing by tree, scan ports, before and after).
-   * - DR-33
-     - From release 1.3. A locking write to ``CTRL`` (EN and LOCK) is
-       performed, then ``rst_fab_n`` asserts alone before ``reg_req`` falls.
-       If clk_fab took the still-high request as new on leaving reset, it
-       would write LOCK again onto the reset values, and every write that
-       could correct it would be ignored until the next fab reset.
-     - high if replayed
-     - None in the design: the front end already answers a request that is
-       high when the fab side leaves reset with ``reg_err`` and does not
-       perform it. The interface specification states the locking write's
-       outcome across a fab reset.
-     - Lock bench case in ``test=reset_min``: a 20 ns ``rst_fab_n`` in each
-       of 48 clk_fab cycles of a locking write; LOCK reads 0 every time, 23
-       accesses end with ``reg_err`` and 25 are performed, and none is
-       performed twice (patched RTL, and the ECO netlist in the sign-off
-       command's gate-level runs).
-   * - DR-34
-     - From release 1.3. After firmware locks, the chip enters test mode and
-       shifts about 790 cycles. LOCK and the locked registers take the
-       shifted values, and back in functional mode without a fab reset
-       software can reprogram everything, or the filter runs locked on values
-       planted by scan.
-     - medium
-     - Integration rule: ``rst_fab_n`` after every test-mode session, and
-       after any time ``scan_en`` was 1, before functional use, in the
-       specification and the integration notes. The lock bench found that
-       ``scan_en`` alone opens the region words' clock gates past the lock,
-       hence the second half. The block does not enforce the rule, and it is
-       listed as a weakness.
-     - Lock bench case in ``test=resets``: 800 shift cycles with
-       ``test_mode`` and ``scan_en`` at 1 after locking, then a fab reset,
-       after which LOCK reads 0 and a write takes effect (RTL; on the ECO
-       netlist through the sign-off command's gate-level runs).
-   * - DR-35
-     - From release 1.3. The ECO's routing also moves neighbouring nets and
-       clock trunks. The worst path, an ingress input path at +2.1 ps in
-       r27g, moves with the port register's clock latency, so a 3 ps earlier
-       clock leaves it at -0.9 ps. The plan allowed repair on the new cones
-       only.
-     - medium
-     - Any path that the ECO makes worse is repaired at its cause and
-       listed. The port registers' clock latency is compared with r27g at SS
-       and FF.
-     - ``make lock-timing`` (every endpoint in every mode at SS and FF before
-       and after) and the ECO's sign-off run with its port skew item. In the
-       trial r27t the ECO's routing took ``u_aw_ingress.ready_q`` from +2.1
-       to -5.0 ps, as this row expects, beside the patch's own misses (run
-       records, Configuration lock ECO: trials on r27g); the whole stage with
-       the ECO pass that repairs them has not been run yet.
-   * - DR-36
-     - From release 1.3. The ``except`` list and the goals were to be set
-       from the patch's synthesis. The layout also removes the dead gates of
-       the old enable cones (and any hold delay cells on them) and adds hold
-       cells, antenna diodes and new filler, so the frozen placement check
-       and the goals would fail on cells that the synthesis difference never
-       names.
-     - medium
-     - ``except`` is generated from the ECO database's actual difference
-       against r27g (``make lock-frozen-except``), grouped by kind with a
-       reason each; the goals are fixed from the trial's breakdown before the
-       release run.
-     - The trial's breakdown in the run record (r27t: 158 gates removed, one
-       start cell resized and moved, the LOCK sink; patch, repair and filler
-       cells are no change to the frozen checks, which fail on a listed name
-       that matches nothing); frozen passed 7 of 7 on r27t. The goals are not
-       fixed yet: they are to come from a trial of the whole stage.
-   * - DR-37
-     - From release 1.3. LOCK stitched after its nearest neighbour may follow
-       a clk_cfg flop in the east column and add clk_cfg to clk_fab links
-       without lockup latches, which miss shift hold by about 200 ps.
-     - low
-     - LOCK goes directly after ``CTRL.EN``, in its domain and on its clock
-       leaf. The stitching step fails on a link between domains without a
-       latch.
-     - ``make scan-shift`` on the ECO netlist: 12 of 12 chains, 788 to 790
-       flops, on r27t; shift hold at FF in the ECO's sign-off run (+8.5 ps on
-       r27t in the project's timing table).

@@ -111,31 +111,17 @@ In both scan modes ``test_mode`` takes each reset pin around its
 synchronizer, and the tester holds all three resets inactive. The test
 procedures give the pin settings of every test mode.
 
-Configuration lock
-==================
+After a test mode
+=================
 
-From release 1.3, ``CTRL`` bit 1 is LOCK (interface specification,
-Configuration lock). Secure boot firmware programs the stream table base, the
-walk attributes and the regions, then writes ``CTRL`` with EN and LOCK both 1.
-From then on every write to ``CTRL``, ``STRTAB_BASE_LO``, ``STRTAB_BASE_HI``,
-``WALK_ATTR``, ``ERR_INJECT`` and the region registers is acknowledged and
-ignored, until ``rst_fab_n`` clears the lock. ``rst_cfg_n`` leaves it. The lock
-adds no port and no fault code, and the register port gives no error for an
-ignored write, so firmware that must know the lock is set reads ``CTRL`` back.
-
-Release 1.3 is not made yet, so no views of it exist; the views, figures and
-budgets in these notes are release 1.2's, and the lock ECO keeps the ports,
-pins, outline and clock tree (its frozen table).
-
-The chip must assert ``rst_fab_n`` after every test-mode session, and after
-any time ``scan_en`` was 1, before functional use. Scan shift and capture load
-LOCK and every locked register, and ``scan_en`` alone opens the region
-registers' clock gates, so without that reset the block may run unlocked or
-locked on values planted by scan (design review, DR-34). The block does not
-enforce this rule. A shift also loads the register port's front end, which may
-answer with ``reg_ack`` and ``reg_err`` once the fab reset is seen although no
-access was made; the chip's register master must ignore the port until
-``rst_cfg_n`` and ``rst_fab_n`` have both been released.
+The chip must assert ``rst_fab_n`` and ``rst_cfg_n`` after every test-mode
+session, and after any time ``scan_en`` was 1, before functional use. Scan
+shift and capture load every flop, and ``scan_en`` alone opens every clock
+gate, so the registers hold whatever was shifted or presented. The block does
+not enforce this rule. A shift also loads the register port's front end,
+which may answer with ``reg_ack`` and ``reg_err`` once the fab reset is seen
+although no access was made, so the chip's register master must ignore the
+port until both resets have been released.
 
 Ports and budgets
 =================

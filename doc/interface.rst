@@ -443,9 +443,7 @@ address with no register reads 0 and ignores writes. Every register resets to
    * - 0x004
      - CTRL
      - RW
-     - bit 0 EN: filter lookups (0 faults every request with DISABLED);
-       bit 1 LOCK (from release 1.3): writing 1 sets it, writing 0 leaves
-       it, only ``rst_fab_n`` clears it
+     - bit 0 EN: filter lookups (0 faults every request with DISABLED)
    * - 0x008
      - STATUS
      - RO
@@ -491,44 +489,6 @@ address with no register reads 0 and ignores writes. Every register resets to
      - bits 19:0 limit address bits 51:32
 
 ``r`` runs from 0 to ``REGIONS`` - 1.
-
-Configuration lock
-------------------
-
-From release 1.3, ``CTRL.LOCK`` freezes the programmed state. Secure boot
-firmware programs the stream table base, the walk attributes and the regions,
-then writes ``CTRL`` with EN and LOCK both 1 in one access. While LOCK is 1, a
-write to ``CTRL``, ``STRTAB_BASE_LO``, ``STRTAB_BASE_HI``, ``WALK_ATTR``,
-``ERR_INJECT`` or any region register completes on the port as usual
-(``reg_ack`` with ``reg_err`` 0) and changes nothing. There is no error
-response for it and no new fault code.
-
-The lock changes nothing else:
-
-- ``ECC_STATUS`` stays write-one-to-clear.
-- Every read is unchanged, and ``CTRL`` reads back LOCK in bit 1.
-- An injection armed in ``ERR_INJECT`` before the lock is still taken by the
-  next fill, which clears the register as usual.
-- Commands (invalidate, invalidate all, sync), walks and lookups are
-  unchanged, because they change cached copies and not programmed state.
-
-The write that sets LOCK also writes EN, with the value in bit 0 of the same
-write. A write with LOCK 0 while LOCK is 0 is an ordinary write of EN.
-
-Only ``rst_fab_n`` clears LOCK. ``rst_cfg_n`` resets the register port front
-end alone and leaves LOCK, like every other register. Scan shift and capture
-load every flop, LOCK and the locked registers included, and ``scan_en`` at 1
-opens every clock gate even with ``test_mode`` at 0, so the region registers
-then take whatever the register port presents while LOCK stays 1. In
-functional mode the lock therefore holds from the last fab reset on. The chip
-must assert ``rst_fab_n`` after every test-mode session, and after any time
-``scan_en`` was 1, before functional use. The block does not enforce this rule
-(design review, DR-34).
-
-A locking write whose fab reset falls within two clk_cfg edges of its
-acknowledge can be acknowledged without ``reg_err`` and still leave LOCK at 0,
-because the reset clears it after the write. Firmware that must know that the
-lock is set reads ``CTRL`` back.
 
 TAP instructions
 ================
@@ -610,22 +570,6 @@ Outcomes where requests meet
      - an access not yet acknowledged when the fab reset is seen is answered
        with ``reg_err`` 1 and ``reg_rdata`` 0, whether or not a write was
        applied; the register file is reset in any case
-   * - a locking write and a region write (from release 1.3)
-     - the register port carries one access at a time, so the two are
-       ordered: a region write acknowledged before the locking write was
-       requested is performed, and one requested after the locking write's
-       acknowledge is ignored
-   * - a write and the lock in one clk_fab edge (from release 1.3)
-     - the only write at the edge that sets LOCK is the locking write itself,
-       which writes EN too; from the next edge on, every locked register
-       ignores writes; a fill that takes ``ERR_INJECT`` at that edge clears
-       it as usual
-   * - a locking write and ``rst_fab_n`` (from release 1.3)
-     - the write is either performed before the reset, which then clears
-       LOCK and EN, or answered with ``reg_err`` 1 and not performed, since a
-       request that is still high when the fab side leaves reset is never
-       taken as new; it is never performed twice, so LOCK is 0 after the
-       reset in every case (design review, DR-33)
    * - a register access and ``rst_cfg_n``
      - the access is abandoned and ``reg_ack`` stays low; a write may or may
        not have been applied

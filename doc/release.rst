@@ -2,31 +2,6 @@
 Stream security filter: releases
 ==========================================
 
-Release 1.3 (in preparation)
-============================
-
-Release 1.3 adds the configuration lock, ``CTRL.LOCK`` (interface
-specification, Configuration lock), as an ECO on release 1.2's final
-database. It is not made yet: the stage is scripted and two trials on r27g
-fixed it (run records, Configuration lock ECO: trials on r27g), but its layout
-misses setup on the patch's cones until a repair of the patch's nets at
-extracted parasitics is written, and the ECO's sign-off on a layout that meets
-timing and the one release run have not been run.
-
-Release 1.2's RTL, bench, model, constraints and flow scripts are unchanged.
-The lock's RTL, bench and model changes are patches in ``eco/lock/``, applied
-to a copy by ``make lock-sources``, and the ECO has its own sign-off
-configuration, ``signoff/ssf_lock.toml``, with the same limits and a
-``[frozen]`` table generated from the trial's actual difference
-(``signoff/ssf_lock_frozen.toml``).
-
-To build release 1.3, run ``make signoff FLOW_VARIANT=r27 FLOW_CORES=8`` from a
-clean checkout with ``build/`` on an empty folder. It builds r27 to r27g
-exactly as release 1.2 (``make compare-runs`` against release 1.2's run), then
-the lock ECO on r27g as r27l, the lock configuration's sign-off run on r27l
-and its checks. To build release 1.2
-alone, stop after r27g's checks or check out bcd819f.
-
 Release 1.2
 ===========
 

@@ -478,26 +478,6 @@ edge, and ``CTRL.EN`` by every request whose order check (edge 5 to 6) comes
 after it. For requests in flight when the write lands, either value may be
 used.
 
-Configuration lock
-------------------
-
-From release 1.3, ``CTRL`` bit 1 is LOCK. It is a clk_fab flop beside
-``CTRL.EN``, cleared by the synchronized fab reset only. Writing 1 sets it and
-writing 0 leaves it. While it is 1, the write strobe of ``CTRL``,
-``STRTAB_BASE_LO``, ``STRTAB_BASE_HI``, ``WALK_ATTR``, ``ERR_INJECT`` and of
-every region word's clock gate is held off, so the access is acknowledged and
-nothing changes. ``ECC_STATUS`` keeps its clear, and ``ERR_INJECT`` keeps its
-clear by a fill. Reads are unchanged. The write that sets LOCK is performed
-with the lock still 0, so it writes EN in the same edge.
-
-The lock is made as an ECO on release 1.2's routed database (run record
-"Configuration lock ECO"). A locking write that meets a fab reset is performed
-before it or answered with ``reg_err``, by the front end's rule above (DR-33).
-Scan loads LOCK like any flop, and ``scan_en`` opens the region words' clock
-gates, so the chip must assert ``rst_fab_n`` after a test-mode session, or any
-time ``scan_en`` was 1, before functional use. The block does not enforce this
-(DR-34), and it is one of the listed weaknesses.
-
 Clocks, resets and modes
 ========================
 
@@ -590,12 +570,11 @@ Integration rules for the resets:
   (DR-12).
 - ``rst_cfg_n`` may assert alone at any time. An access in progress is
   abandoned; a write may or may not have been applied.
-- From release 1.3, ``rst_fab_n`` must assert after every test-mode session
+- ``rst_fab_n`` and ``rst_cfg_n`` must assert after every test-mode session
   (``test_mode`` 1), and after any time ``scan_en`` was 1, before functional
-  use. Scan shift and capture load ``CTRL.LOCK`` and the locked registers with
-  whatever the tester shifts, ``scan_en`` alone opens the region registers'
-  clock gates past the lock, and only the fab reset returns them to a known,
-  unlocked state (DR-34). The block does not check this.
+  use. Scan shift and capture load every flop, and ``scan_en`` alone opens
+  every clock gate, so the registers hold whatever was shifted or presented.
+  The block does not check this.
 
 Modes
 -----
