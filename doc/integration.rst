@@ -102,10 +102,10 @@ The rule for ``rst_fab_n`` exists because a request that was accepted and not
 yet delivered is lost. On AW that would pair every later write's data with the
 wrong address in the TU, and a walk read still outstanding would answer a new
 walk with the same ID. After ``rst_fab_n`` rises the block sweeps its tag and
-walk cache macros for about 260 clk_fab cycles before ``ar_ready``, ``aw_ready``
-and ``cmd_ready`` rise. The four-state reset check on r27g's final netlist
-saw ``ar_ready`` and ``aw_ready`` rise 247.7 ns after the release. The bridge
-must therefore not expect ready sooner.
+walk cache macros, and ``ar_ready``, ``aw_ready`` and ``cmd_ready`` rise after
+the number of clk_fab edges that the specification gives (Resets). The bridge
+must not expect ready sooner. The four-state reset check on r22's final
+netlist saw the readies rise at the same edges.
 
 In both scan modes ``test_mode`` takes each reset pin around its
 synchronizer, and the tester holds all three resets inactive. The test

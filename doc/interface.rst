@@ -278,8 +278,8 @@ Register port (clk_cfg, east)
      - the access was not performed because clk_fab was in reset
 
 The four phases are: ``reg_req`` rises; ``reg_ack`` rises; ``reg_req`` falls;
-``reg_ack`` falls. A new request may rise at the edge after ``reg_ack`` is seen
-low. An access takes about eight clk_cfg cycles.
+``reg_ack`` falls. ``reg_req`` may rise again from the clk_cfg edge at which
+``reg_ack`` is sampled low. An access takes about eight clk_cfg cycles.
 
 Inside clk_fab, a read or a write takes seven clk_fab edges from the internal
 request to the internal acknowledge: two synchronizer edges, the edge that
@@ -447,7 +447,10 @@ address with no register reads 0 and ignores writes. Every register resets to
    * - 0x008
      - STATUS
      - RO
-     - bit 0 INIT_DONE (first sweep ended), bit 1 CMD_BUSY, bit 2 BIST_BUSY
+     - bit 0 INIT_DONE (first sweep ended), bit 1 CMD_BUSY (a command that
+       was taken has not ended, and a sync ends when ``cmd_sync_ready`` takes
+       its completion; within two clk_fab edges of a take or an end either
+       value may be read), bit 2 BIST_BUSY
    * - 0x010
      - STRTAB_BASE_LO
      - RW
@@ -459,18 +462,22 @@ address with no register reads 0 and ignores writes. Every register resets to
    * - 0x018
      - WALK_ATTR
      - RW
-     - bits 2:0 ``wlk_arprot``, bits 7:4 ``wlk_arcache``
+     - bits 2:0 ``wlk_arprot``, bits 7:4 ``wlk_arcache``; a walk read
+       carries the value in effect before the clk_fab edge at which
+       ``wlk_arvalid`` rises
    * - 0x020
      - ERR_INJECT
      - RW
      - bit 0 flip entry bit 37 of the next fill, bit 1 flip entry bits 37 and
        38, bit 2 flip bit 1 of the next filled 17-bit tag way, bit 3 flip its
        bits 1 and 2; where both bits of a pair are set the double flip is
-       made; the register clears when a fill of any bank takes it
+       made; exactly one fill takes it, and the register then clears
    * - 0x024
      - ECC_STATUS
      - W1C
      - bit 0 entry error corrected, bit 1 entry double error, bit 2 tag error
+       (a lookup read a set in which either tag way has an error, whether or
+       not it hit)
    * - 0x100 + 16r
      - REGION_BASE_LO[r]
      - RW
@@ -555,7 +562,9 @@ Outcomes where requests meet
      - it joins the walk; in the cycle that walk ends it takes the walk's
        outcome instead
    * - an invalidate and a walk of the same level-1 index
-     - the walk is stale: it fills nothing and its requests walk again
+     - the walk is stale: it writes no walk cache row and fills nothing that
+       its bank has not yet accepted; its requests replay after the
+       invalidate and walk again if they miss
    * - a command and a BIST start
      - the command in progress finishes; BIST then runs; later commands wait
        for BIST to end
@@ -572,7 +581,8 @@ Outcomes where requests meet
        applied; the register file is reset in any case
    * - a register access and ``rst_cfg_n``
      - the access is abandoned and ``reg_ack`` stays low; a write may or may
-       not have been applied
+       not have been applied; a request still high when ``rst_cfg_n`` ends is
+       taken as a new access
    * - a sync and traffic
      - requests accepted after the sync started may leave before or after
        ``cmd_sync_valid``

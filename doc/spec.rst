@@ -300,10 +300,11 @@ sustain one request a clock on each port while the TU takes every result.
 
 Bank arbitration happens between edges 0 and 1. Each bank takes one access an
 edge. When both ingress registers pick the same bank, one waits a cycle: the
-one that waited last time wins, otherwise the ports alternate. A request that
-has waited wins its bank outright at the next edge, because the port that beat
-it cannot present a new request for that bank without its ready having been
-computed from the conflict. So no request waits more than one cycle, and the
+one that waited last time wins, otherwise the ports alternate, and AR wins the
+first conflict after the fab reset. A request that has waited wins its bank
+outright at the next edge, because the port that beat it cannot present a new
+request for that bank without its ready having been computed from the
+conflict. So no request waits more than one cycle, and the
 pair rate on uniformly random StreamIDs is 2 - 1/4 = 1.75 lookups a clock.
 
 Accepted requests have priority over everything else at the banks. A bank's
@@ -353,12 +354,13 @@ these states:
    * - faulted
      - its walk ended in an error; holds the fault code
 
-An entry waiting for a tracker asks the walk unit for one, oldest first, one
-port a cycle. When a walk completes, the walk unit broadcasts its StreamID and
-outcome, every entry of that StreamID that is waiting or walking becomes done
-or faulted, and the tracker is freed. A request that asks for a tracker in the
-cycle that the tracker of its StreamID completes is not accepted, and takes the
-broadcast instead.
+An entry waiting for a tracker asks the walk unit for one, oldest first and
+one at a time from each port. Where one tracker is free and both ports ask for
+a new one, AR takes it. When a walk completes, the walk unit broadcasts its
+StreamID and outcome, every entry of that StreamID that is waiting or walking
+becomes done or faulted, and the tracker is freed. A request that asks for a
+tracker in the cycle that the tracker of its StreamID completes is not
+accepted, and takes the broadcast instead.
 
 While ``CTRL.EN`` is 0, a miss that is not held behind a parked request leaves
 with the fault DISABLED and does not walk; a request held behind one parks as
@@ -369,7 +371,8 @@ pipeline and is removed when the replay hits and leaves. If the replay misses
 again (its entry was evicted meanwhile), the head goes back to waiting for a
 tracker and starts or joins a walk (DR-16). A faulted head also
 replays, so that every result takes one path into the output queue, and
-leaves with its fault code whatever the lookup finds.
+leaves with its fault code whatever the lookup finds, or with DISABLED where
+``CTRL.EN`` is 0 at the replay's order check.
 
 Walks
 =====
@@ -379,8 +382,8 @@ Misses to one StreamID share one tracker; there are eight. A walk:
 1. reads the walk cache row ``sid[15:8]``; a valid row whose tag is
    ``sid[19:16]`` and has no ECC error gives the level-2 pointer;
 2. otherwise reads the level-1 descriptor at ``STRTAB_BASE + 8 * sid[19:8]``
-   with one AXI beat, takes the half that address bit 3 selects and, if the
-   descriptor is valid, writes the walk cache row;
+   modulo 2^52 with one AXI beat, takes the half that address bit 3 selects
+   and, if the descriptor is valid, writes the walk cache row;
 3. reads the stream table entry at ``{L2PTR, sid[7:0], 4'h0}`` with one AXI
    beat;
 4. compresses a valid entry to 57 bits, adds its check bits and fills it into
@@ -399,9 +402,10 @@ that StreamID walks afresh.
 A fill chooses its victim way in this order: the way whose valid bit is set
 and whose stored tag equals the StreamID's tag; a way that is invalid or has a
 tag error, way 0 first; bit 0 of the bank's LFSR. The LFSR is an 8-bit
-Fibonacci register for x^8 + x^6 + x^5 + x^4 + 1, seeded with 1, whose next
-value is ``{s[6:0], s[7] ^ s[5] ^ s[4] ^ s[3]}``; it is read before it advances
-and advances at every fill of its bank. So a set never holds two valid ways with
+Fibonacci register for x^8 + x^6 + x^5 + x^4 + 1, seeded with 1 by the fab
+reset only (invalidate all and BIST leave it), whose next value is
+``{s[6:0], s[7] ^ s[5] ^ s[4] ^ s[3]}``; it is read before it advances and
+advances at every fill of its bank. So a set never holds two valid ways with
 one tag (DR-8). The first rule compares the stored valid and tag bits as they
 are, even in a way with a tag error. The fill rewrites the whole data row, keeping the other way's 64 bits
 as they were read.
@@ -410,6 +414,8 @@ Commands, invalidation and sync
 ===============================
 
 Commands arrive on the 128-bit command port and run one at a time, in order.
+An invalidate ends when its last tag and walk cache write is done, and the
+next command starts only after the one before it has ended.
 Each bank runs one maintenance operation at a time, in the order the walk unit
 hands them over, so no read-modify-write overlaps another on the same bank.
 Lookups may slip between a maintenance read and its write and then see the
@@ -453,9 +459,10 @@ already swept.
 A stale walk writes neither the walk cache nor the entry, issues no further
 read (it still waits for a read already issued), and ends with the outcome done
 once no invalidate window is open, so its parked requests replay after the
-window and walk again. A fault of a stale walk is reported as done. A fill that a bank
-has already accepted when its tracker becomes stale is written, and the
-invalidate's own operation on that bank comes after it and clears it.
+window and walk again if they miss. A fault of a stale walk is reported as
+done. A fill that a bank has already accepted when its tracker becomes stale
+is written, and the invalidate's own operation on that bank comes after it, so
+a fill of the invalidated StreamID is cleared.
 
 Register file
 =============
@@ -541,8 +548,8 @@ scan chains.
    * - ``rst_fab_n``
      - 20 ns, with clk_fab and clk_cfg running
      - every clk_fab flop: pipeline, queues, trackers, registers, BIST
-       controller; then the tag and walk cache macros are swept (about 260
-       cycles) before the ports raise ready
+       controller; then the tag and walk cache macros are swept before the
+       ports raise ready (edge counts below)
      - the clk_cfg front end, which answers an access that meets the reset
        with ``reg_err``; the TAP
    * - ``rst_cfg_n``
@@ -558,6 +565,19 @@ The 20 ns of ``rst_fab_n`` cover the two synchronizer edges of clk_fab and
 four clk_cfg periods, so the register front end always sees the fab reset
 through its own two-flop synchronizer. The same holds the other way for
 ``rst_cfg_n``.
+
+Counting the first rising clk_fab edge after ``rst_fab_n`` rises as edge 1,
+``cmd_ready`` rises at edge 263 and ``ar_ready`` and ``aw_ready`` rise at edge
+264, so the first command can be taken at edge 264 and the first request at
+edge 265. The count is two synchronizer edges, two edges that hand the sweep
+to the banks, 256 row writes, and four edges from the last write to the ready
+flops. Nothing in it depends on traffic or on clk_cfg as long as no BIST start
+arrives. RTL simulation takes the release at edge 1 whatever its phase. An
+edge count on the testbench's reset runs (``resets``, ``reset_min`` and
+``reset_edges``) found these figures at all 24 of their releases, which fell
+0.03 to 0.91 ns after a clk_fab edge. In silicon a release within the setup
+and hold window of the synchronizer's first flop can be taken one edge later,
+so every figure above can be one edge higher.
 
 Integration rules for the resets:
 
