@@ -1246,14 +1246,29 @@ module ssf_tb;
   bit cfg_checks = 1'b0;
   bit reg_outstanding = 1'b0;
 
+  realtime cfg_edge_time = 0;
+
   always @(posedge clk_cfg) begin
     cfg_cycle++;
+    cfg_edge_time = $realtime;
     if (cfg_checks && !rst_cfg_n && reg_ack) begin
       fail("reg_ack high at a clk_cfg edge while rst_cfg_n is low");
     end
     if (cfg_checks && rst_cfg_n && reg_ack && !reg_outstanding) begin
       fail("reg_ack with no register access outstanding");
     end
+  end
+
+  // clk_cfg edge counts at the last rst_fab_n fall and the last reg_ack rise
+  longint fab_fall_cfg_cycle = 0;
+  longint reg_ack_cfg_cycle = 0;
+
+  always @(negedge rst_fab_n) begin
+    fab_fall_cfg_cycle = cfg_cycle;
+  end
+
+  always @(posedge reg_ack) begin
+    reg_ack_cfg_cycle = cfg_cycle;
   end
 
   // reg_rdata and reg_err change only as reg_ack rises, or while the cfg reset acts (interface specification,

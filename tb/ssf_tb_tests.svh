@@ -942,6 +942,120 @@
     end
   endtask
 
+  // A register access with rst_fab_n asserted alone at a given clk_fab cycle after the clk_cfg edge that takes the
+  // request. The front end sees the fab reset at the third clk_cfg edge after rst_fab_n falls, through its two-flop
+  // synchronizer. An access whose reg_ack rises before that edge was acknowledged by clk_fab before the reset, so it
+  // carries the performed access's data and reg_err 0 although clk_fab is already in reset. One whose reg_ack rises
+  // at that edge or later is answered with reg_err 1 and reg_rdata 0.
+  int held_episodes [2];
+  int held_episodes_err [2];
+  int held_episodes_late [2];
+
+  task automatic held_word_episode(int offset, real phase, real length, bit write);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    bit          err;
+    bit          done;
+    bit          settled;
+    bit          seen;
+    longint      edges;
+    string       kind;
+    string       when;
+    kind = write ? "write" : "read";
+    address = harmless_address();
+    value = {20'($urandom) | 20'h1, 12'h0};
+    if (!write) begin
+      reg_write(address, value);
+    end
+    fork
+      reg_access(write, address, value, rdata, err, done);
+      begin
+        real since;
+        @(posedge reg_req);
+        @(posedge clk_cfg);
+        repeat (offset) @(posedge clk_fab);
+        #(fab_period * phase);
+
+        // Kept 50 ps away from the clk_cfg edges, where the synchronizer's first flop could take either value
+        since = $realtime - cfg_edge_time;
+        if (since < 0.05 || since > 4.95) begin
+          #0.1;
+        end
+        fab_reset_pulse(length, 1'b0);
+      end
+    join
+    if (!done) begin
+      return;
+    end
+
+    // The access itself
+    edges = reg_ack_cfg_cycle - fab_fall_cfg_cycle;
+    seen = (edges >= 3);
+    held_episodes[write]++;
+    if (err) begin
+      held_episodes_err[write]++;
+    end else if (edges > 0) begin
+      held_episodes_late[write]++;
+    end
+    when = edges > 0 ? $sformatf("at clk_cfg edge %0d after rst_fab_n fell", edges) : "before rst_fab_n fell";
+    if (err && !seen) begin
+      fail($sformatf("register %s with a %0.1f ns fab reset from clk_fab cycle %0d of the access: reg_err 1 %s, before the front end can see the reset",
+                     kind, length, offset, when));
+    end else if (!err && seen) begin
+      fail($sformatf("register %s with a %0.1f ns fab reset from clk_fab cycle %0d of the access: reg_err 0 %s, after the front end has seen the reset",
+                     kind, length, offset, when));
+    end else if (!write && !err && rdata != value) begin
+      fail($sformatf("register read with a %0.1f ns fab reset from clk_fab cycle %0d of the access returned %08h %s, expected %08h",
+                     length, offset, rdata, when, value));
+    end
+
+    // The fab reset clears the register in every case
+    settled = 1'b0;
+    for (int i = 0; i < 20 && !settled; i++) begin
+      reg_access(1'b0, address, 32'h0, readback, err, done);
+      settled = done && !err;
+    end
+    if (!settled) begin
+      fail("register port did not recover after a fab reset");
+      return;
+    end
+    if (readback != 32'h0) begin
+      fail($sformatf("after a fab reset from clk_fab cycle %0d of a register %s the register reads %08h, expected 0", offset,
+                     kind, readback));
+    end
+    harmless_value = readback;
+  endtask
+
+  // Reads and writes with the fab reset in each clk_fab cycle from the edge that takes the request until after the
+  // request has fallen in clk_fab
+  task automatic held_word_sweep(real length, real phase);
+    string kind;
+    for (int k = 0; k < 2; k++) begin
+      held_episodes[k] = 0;
+      held_episodes_err[k] = 0;
+      held_episodes_late[k] = 0;
+    end
+    for (int offset = 0; offset < 28; offset++) begin
+      held_word_episode(offset, phase, length, 1'b0);
+      held_word_episode(offset, phase, length, 1'b1);
+    end
+    for (int k = 0; k < 2; k++) begin
+      kind = k ? "writes" : "reads";
+      $display("register %s with a %0.1f ns fab reset in each clk_fab cycle: %0d, answered with reg_err %0d, performed %0d (%0d of them acknowledged after rst_fab_n fell)",
+               kind, length, held_episodes[k], held_episodes_err[k], held_episodes[k] - held_episodes_err[k],
+               held_episodes_late[k]);
+      if (held_episodes_err[k] == 0) begin
+        fail($sformatf("register %s with a %0.1f ns fab reset: none answered with reg_err, so the sweep began too late", kind, length));
+      end
+      if (held_episodes_late[k] == 0) begin
+        fail($sformatf("register %s with a %0.1f ns fab reset: none acknowledged between the fall of rst_fab_n and the edge at which the front end sees it",
+                       kind, length));
+      end
+    end
+  endtask
+
   // Requests in the first clk_fab cycle after a fab reset ends
   task automatic first_requests();
     send(0, pool_good[0], 6'd1);
@@ -1060,6 +1174,7 @@
       reg_episode(0, delay, 1'b0, 25.0, delay % 2 == 0);
       reg_episode(2, delay, 1'b0, 25.0, delay % 2 == 1);
     end
+    held_word_sweep(45.0, 0.7);
     wait_init_done();
     configure(4);
     restart_traffic(pool_all, 300);
@@ -1136,6 +1251,7 @@
     for (int delay = 0; delay < 48; delay++) begin
       reg_episode(0, delay, 1'b1, 20.0, delay % 2 == 0);
     end
+    held_word_sweep(20.0, 0.3);
     for (int delay = 0; delay < 12; delay++) begin
       reg_episode(1, delay, 1'b0, 20.0, delay % 2 == 0);
       reg_episode(2, delay, 1'b0, 20.0, delay % 2 == 1);
