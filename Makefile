@@ -17,6 +17,23 @@ all: place
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# The bench's listed runs on the RTL with the held read data and error of the register port checked inside
+# ssf_reg_port by a bound module, which the sign-off bench may not reach; the check must fail on a port whose
+# refuse path also acts while the fab reset is asserted
+REG_HOLD = build/reg_hold
+REG_HOLD_RUN = test=reset_min,seed=9
+.PHONY: reg-hold reg-hold-fails
+reg-hold:
+	$(PYTHON) tests/reg_hold/reg_hold.py --out $(REG_HOLD)/rtl
+
+reg-hold-fails:
+	mkdir -p $(REG_HOLD)/refuse_in_reset
+	sed 's/assign fab_refuse = fab_rst_n && /assign fab_refuse = /' rtl/ssf_reg_port.sv >$(REG_HOLD)/refuse_in_reset/ssf_reg_port.sv
+	! cmp -s rtl/ssf_reg_port.sv $(REG_HOLD)/refuse_in_reset/ssf_reg_port.sv
+	$(call expect_failure,$(PYTHON) tests/reg_hold/reg_hold.py --replace $(REG_HOLD)/refuse_in_reset/ssf_reg_port.sv \
+	  --runs $(REG_HOLD_RUN) --out $(REG_HOLD)/refuse_in_reset,$(REG_HOLD)/refuse_in_reset.log)
+	grep -q 'changed to 00000000 and 1 before the request fell, with the fab reset asserted' $(REG_HOLD)/refuse_in_reset.log
+
 # Line and branch coverage of the bench runs beside the mutants, both in CI
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
@@ -78,7 +95,7 @@ ci:
 	$(MAKE) -j3 ci-sources
 	$(MAKE) ci-flow
 
-ci-sources: mutants mutant-proof model-test footprint-check-fails compare-runs-fails
+ci-sources: mutants mutant-proof model-test footprint-check-fails compare-runs-fails reg-hold reg-hold-fails
 
 ci-flow: place early check-floorplan mode-check-placed
 
