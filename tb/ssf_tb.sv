@@ -842,9 +842,11 @@ module ssf_tb;
   } sync_t;
   sync_t  sync_open[$];
   int     syncs_done = 0;
-  longint sync_done_cycle = 0;
   int     sync_pct = 100;
   int     sync_bound = 20000;
+  longint sync_rise_cycle = 0;
+  int     sync_last_cycles = 0;
+  int     sync_last_bound = 0;
   logic [15:0] sync_tag_next = 16'h100;
   bit          last_command_all = 1'b0;
 
@@ -916,8 +918,10 @@ module ssf_tb;
         end
       end
     end
-    if (cycle - s.issue > s.bound) begin
-      fail($sformatf("sync %04h took %0d cycles, bound %0d", tag, cycle - s.issue, s.bound));
+    sync_last_cycles = int'(sync_rise_cycle - s.issue);
+    sync_last_bound = s.bound;
+    if (sync_last_cycles > s.bound) begin
+      fail($sformatf("sync %04h took %0d cycles to cmd_sync_valid, bound %0d", tag, sync_last_cycles, s.bound));
     end
 
     // Invalidates issued before this sync now hold
@@ -942,7 +946,6 @@ module ssf_tb;
       end
     end
     syncs_done++;
-    sync_done_cycle = cycle;
   endtask
 
   function automatic logic [127:0] cmd_inval(logic [19:0] sid);
@@ -995,6 +998,7 @@ module ssf_tb;
   logic          ar_wait = 1'b0;
   logic [70:0]   ar_prev = '0;
   logic          sync_wait = 1'b0;
+  logic          sync_valid_seen = 1'b0;
   logic [15:0]   sync_prev = '0;
   int            fab_high_cycles = 0;
   realtime       fab_release_time = 0;
@@ -1189,6 +1193,10 @@ module ssf_tb;
     if (fab_checks && rst_fab_n && fab_high_cycles > 2 && sync_wait && (!cmd_sync_valid || cmd_sync_tag != sync_prev)) begin
       fail("cmd_sync_valid or its tag changed before the completion was taken");
     end
+    if (cmd_sync_valid && !sync_valid_seen) begin
+      sync_rise_cycle = cycle - 1;
+    end
+    sync_valid_seen = cmd_sync_valid;
     if (sync_hs && rst_fab_n) begin
       sync_completed(cmd_sync_tag);
     end

@@ -424,6 +424,9 @@
       send(1, burst[i + 16], 6'(i));
     end
     drain(30000, "16 misses a port");
+
+    // A request parked with a fault code and its table repaired behind a sync
+    faulted_behind_syncs();
   endtask
 
   // Order rules and recovery of the ports
@@ -745,6 +748,97 @@
       send(1, s, 6'd5);
       drain(10000, "after mid-sweep return");
     end
+  endtask
+
+  // A request parked with a fault code and its table repaired behind a sync
+  function automatic bit outstanding(bit port, int unsigned target);
+    foreach (out_q[port][i]) begin
+      if (out_q[port][i].serial == target) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit read_pending(longint key);
+    foreach (reads[i]) begin
+      if (reads[i].key == key) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int reads_of_key(longint key);
+    return (ste_reads.exists(key) ? ste_reads[key] : 0) + (l1_reads.exists(key) ? l1_reads[key] : 0);
+  endfunction
+
+  task automatic wait_answered(longint key, int earlier, string what);
+    for (int i = 0; i < 5000; i++) begin
+      if (reads_of_key(key) > earlier && !read_pending(key)) begin
+        return;
+      end
+      wait_cycles(1);
+    end
+    fail($sformatf("%s: no answered walk read of %013h", what, key << 4));
+  endtask
+
+  // H misses and the NoC holds its level-1 read. F misses behind it and parks with fault 3 from a stream table
+  // entry read answered SLVERR. The entry is then repaired, invalidated and synced while H's read is held, so the
+  // TU must take F before cmd_sync_valid rises. With f a sibling of h, H's walk is stale and H walks again first.
+  task automatic faulted_behind_sync(bit port, bit sibling, int hold);
+    logic [19:0] h;
+    logic [19:0] f;
+    longint      f_key;
+    int unsigned h_serial;
+    int unsigned f_serial;
+    int          earlier;
+    string       where;
+    where = port ? "AW" : "AR";
+    where = {where, " request parked with a fault code behind ", sibling ? "a sibling's walk" : "another index's walk"};
+    h = fresh_sid_new_index(2, -1);
+    build_sid(h, random_outcome(K_GOOD));
+    f = sibling ? sibling_of(h) : fresh_sid_new_index(2, -1);
+    build_sid(f, random_outcome(K_GOOD));
+    f_key = sid_ste_key(f);
+    set_beat_resp(f_key, RESP_SLVERR);
+    lat_once[l1_key(table_base, h)] = hold;
+
+    earlier = l1_reads_of(h);
+    send(port, h, 6'd5);
+    h_serial = serial;
+    wait_l1_read(h, earlier);
+    send(port, f, port ? 6'd6 : 6'd5);
+    f_serial = serial;
+    wait_answered(f_key, 0, where);
+    wait_cycles(30);
+    if (!read_pending(l1_key(table_base, h)) || !outstanding(port, h_serial) || !outstanding(port, f_serial)) begin
+      fail($sformatf("%s: case not reached, H's read answered or a request already left", where));
+    end
+
+    set_beat_resp(f_key, RESP_OKAY);
+    command(cmd_inval(f));
+    wait_sync(20000, where);
+    if (outstanding(port, f_serial)) begin
+      fail($sformatf("%s: sync completed before the TU took F (sid %05h)", where, f));
+    end
+    $display("%s: sync took %0d cycles to cmd_sync_valid, bound %0d", where, sync_last_cycles, sync_last_bound);
+    drain(20000, where);
+  endtask
+
+  task automatic faulted_behind_syncs();
+    tu_always_ready();
+    arready_pct = 100;
+    mem_lat_min = 4;
+    mem_lat_max = 20;
+    faulted_behind_sync(1'b0, 1'b0, 400);
+    faulted_behind_sync(1'b0, 1'b1, 400);
+    faulted_behind_sync(1'b1, 1'b1, 400);
+  endtask
+
+  task automatic test_sync_fault();
+    bring_up();
+    faulted_behind_syncs();
   endtask
 
   // BIST through the TAP with traffic and walks outstanding
@@ -1685,6 +1779,7 @@
       "reset_min": test_reset_min();
       "reset_edges": test_reset_edges();
       "ecc": test_ecc();
+      "sync_fault": test_sync_fault();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
