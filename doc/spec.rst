@@ -437,11 +437,47 @@ old row.
   the request parks without a fault code. Parked requests that are waiting,
   walking or done replay after the sync's writes and need no mark. The
   sync completes when no mark and no such walk is left, and then presents
-  ``cmd_sync_valid`` until ``cmd_sync_ready``. It waits for nothing else, so
-  when every walk read is answered within L cycles and the TU takes every
-  result, a sync completes within 2L + 450 cycles of its start. The 450 cycles
-cover eight fills queued on one bank, each waiting at most 19 cycles for each
-of its two slots plus its pipeline, and the drain of the output queues.
+  ``cmd_sync_valid`` until ``cmd_sync_ready``. A request parked with a
+  fault code leaves only after every request ahead of it in its miss queue,
+  and each of those can have to walk again because an invalidate made its
+  walk stale or cleared its entry, so a sync can wait for up to seven such
+  walks in turn. When the TU and the walk port are always ready, every walk
+  read is answered within L cycles of its address handshake, no request
+  accepted after the sync command misses and every replay that follows a
+  request's own fill hits, ``cmd_sync_valid`` rises within 17L + 1,550
+  cycles of the edge that takes the sync command.
+
+The sync bound is the sum of the waits below, rounded up. The earlier command
+adds nothing, because the sync command is taken only after it has ended. Walks
+that were active when the sync started end within 2L + 425 cycles, eight fills
+queued on one bank included, while these waits run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait
+     - cycles
+   * - the read that a stale walk at the head of a miss queue issued before
+       the sync, and the walk's done broadcast
+     - L + 11
+   * - one wait for a tracker while walks of the other port's parked
+       requests hold all eight
+     - 2L + 160
+   * - the seven requests ahead of the faulted one in turn, each with a
+       replay that misses, a new walk of two reads, its fill and a replay
+       that hits
+     - 7 x (2L + 190)
+   * - the faulted request's replay, the output queue and the edge that
+       raises ``cmd_sync_valid``
+     - 21
+   * - sum
+     - 17L + 1,522
+
+The longest sync built in the testbench has seven AR requests whose walks an
+invalidate all made stale ahead of an AR request parked with a fault code, and
+eight AW misses that hold every tracker when the first of the seven walks
+again. With every read answered in 701 cycles it took 11,766 cycles against a
+bound of 13,467 (run ``+test=sync_worst +sync_latency=700``).
 
 Stale walks
 -----------

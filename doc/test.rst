@@ -189,8 +189,10 @@ for the macros to be granted. On r27g's netlist BUSY fell at most 2,627
 clk_fab cycles after the START update (test below), so step 7 came about 870
 cycles after the end. The grant comes once the bank pipelines are empty, and
 a command in progress is finished first, so the 150 cycles of step 5 (3,198
-clk_fab cycles) hold only when no command is in progress. A sync command can
-wait for outstanding walk reads, and we poll DONE in that case.
+clk_fab cycles) hold only when no command is in progress. A sync can wait for
+several walks in turn, up to the specification's sync bound (Specification,
+Commands, invalidation and sync), so we poll DONE whenever a sync may be in
+progress.
 
 MBIST test on the final netlist
 -------------------------------

@@ -848,29 +848,31 @@ module ssf_tb;
   int     sync_last_cycles = 0;
   int     sync_last_bound = 0;
   logic [15:0] sync_tag_next = 16'h100;
-  bit          last_command_all = 1'b0;
 
-  // The specification's bound, 2L + 64 from the sync's start, holds with the
-  // TU and the walk port always ready; the previous command's own time is added
+  // The specification's sync bound, 17L + 1550 cycles from the edge that takes the sync to the edge that raises
+  // cmd_sync_valid, checked where the TU and the walk port are always ready. L is the longest latency that a read
+  // can still get from the memory model, plus eight beats that can queue ahead of it on the read data channel.
   function automatic int sync_limit();
     int longest;
     longest = mem_lat_max;
     foreach (reads[i]) begin
-      if (int'(reads[i].due - cycle) + mem_lat_max > 2 * longest) begin
-        longest = (int'(reads[i].due - cycle) + mem_lat_max + 1) / 2;
+      if (int'(reads[i].due - cycle) > longest) begin
+        longest = int'(reads[i].due - cycle);
+      end
+    end
+    foreach (lat_once[key]) begin
+      if (lat_once[key] > longest) begin
+        longest = lat_once[key];
       end
     end
     if (tu_pct[0] == 100 && tu_pct[1] == 100 && arready_pct == 100 && sync_pct == 100) begin
-      return 2 * longest + 64 + (last_command_all ? 400 : 100);
+      return 17 * (longest + 9) + 1550;
     end
     return sync_bound;
   endfunction
 
   task automatic command_issued(logic [127:0] data);
     sync_t s;
-    if (data[3:0] != 4'd3) begin
-      last_command_all = (data[3:0] == 4'd2);
-    end
     case (data[3:0])
       4'd1: begin
         inval_open.push_back('{kind: 1, sid: data[83:64], issue: cycle});

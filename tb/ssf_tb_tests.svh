@@ -841,6 +841,79 @@
     faulted_behind_syncs();
   endtask
 
+  // The longest sync we can build: seven AR walks made stale by invalidate all ahead of an AR request parked with
+  // a fault code, and eight AW misses that hold every tracker when the first of the seven walks again. The
+  // shorter reads set below order the returns so.
+  task automatic test_sync_worst();
+    logic [19:0] heads [7];
+    logic [19:0] writes [8];
+    logic [19:0] f;
+    bit          key_used [longint];
+    int          latency;
+    int unsigned f_serial;
+    bring_up();
+    tu_always_ready();
+    if (!$value$plusargs("sync_latency=%d", latency)) begin
+      latency = 700;
+    end
+    mem_lat_min = latency;
+    mem_lat_max = latency;
+    for (int k = 0; k < 16; k++) begin
+      logic [19:0] sid;
+      for (int tries = 0; tries < 100; tries++) begin
+        sid = fresh_sid_new_index(2, -1);
+        if (!key_used.exists(l1_key(table_base, sid))) begin
+          break;
+        end
+      end
+      key_used[l1_key(table_base, sid)] = 1'b1;
+      build_sid(sid, random_outcome(K_GOOD));
+      if (k < 7) begin
+        heads[k] = sid;
+      end else if (k < 15) begin
+        writes[k - 7] = sid;
+      end else begin
+        f = sid;
+      end
+    end
+    for (int k = 1; k < 7; k++) begin
+      lat_once[l1_key(table_base, heads[k])] = latency - 100;
+    end
+    lat_once[l1_key(table_base, writes[0])] = latency - 150;
+    set_beat_resp(sid_ste_key(f), RESP_SLVERR);
+    lat_once[l1_key(table_base, f)] = 10;
+    lat_once[sid_ste_key(f)] = 10;
+
+    // Seven AR misses, then F, which faults at once and frees its tracker for the first AW miss
+    for (int k = 0; k < 7; k++) begin
+      send(0, heads[k], 6'(k + 1));
+    end
+    send(0, f, 6'd9);
+    f_serial = serial;
+    wait_answered(sid_ste_key(f), 0, "worst sync");
+    for (int k = 0; k < 8; k++) begin
+      send(1, writes[k], 6'(k));
+    end
+    wait_l1_read(writes[0], 0);
+    wait_cycles(20);
+    if (reads.size() != 8 || !outstanding(0, f_serial)) begin
+      fail($sformatf("worst sync: %0d walk reads outstanding before the invalidate, 8 expected", reads.size()));
+    end
+
+    set_beat_resp(sid_ste_key(f), RESP_OKAY);
+    command(cmd_inval_all());
+    wait_sync(40 * latency + 5000, "worst sync");
+    if (outstanding(0, f_serial)) begin
+      fail($sformatf("worst sync: sync completed before the TU took F (sid %05h)", f));
+    end
+    $display("sync behind seven stale walks and eight AW walks, reads of %0d cycles: %0d cycles to cmd_sync_valid, bound %0d",
+             latency, sync_last_cycles, sync_last_bound);
+    if (sync_last_cycles < 16 * latency) begin
+      fail($sformatf("worst sync: %0d cycles, under 16 reads in turn, so the case was not reached", sync_last_cycles));
+    end
+    drain(40 * latency + 5000, "worst sync");
+  endtask
+
   // BIST through the TAP with traffic and walks outstanding
   task automatic test_bist(bit planted);
     logic [19:0] pool_all[$];
@@ -1780,6 +1853,7 @@
       "reset_edges": test_reset_edges();
       "ecc": test_ecc();
       "sync_fault": test_sync_fault();
+      "sync_worst": test_sync_worst();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
