@@ -101,8 +101,12 @@ their ``+test=`` argument.
        run twice.
      - medium
      - An access that meets the fab reset is answered with ``reg_err``; the
-       fab side ignores a request already high when it leaves reset.
-     - ``resets``, ``reset_min``
+       fab side ignores a request already high when it leaves reset, and
+       loads no read data or error while it is in reset, so the word that
+       clk_cfg takes stays as loaded until the request falls.
+     - ``resets``, ``reset_min`` (a fab reset from each clk_fab cycle of a
+       read and of a write); ``make reg-hold`` (the held word and error
+       checked inside the port)
    * - DR-12
      - Walk returns from before ``rst_fab_n`` reuse the IDs of new walks.
      - medium
@@ -179,9 +183,13 @@ their ``+test=`` argument.
        parked request holds no sync mark, so the sync completes and the
        request then leaves with the old fault.
      - medium
-     - The sync mark also covers requests parked with a fault code, so they
-       leave before the sync completes.
-     - message model (old rule ``FAULTED_UNMARKED``); ``sibling``
+     - The sync marks requests parked with a fault code, and a request that
+       parks or goes back to waiting with a fault code keeps its mark, so
+       they leave before the sync completes. The sync bound grows with it
+       (specification, Commands, invalidation and sync).
+     - message model (old rule ``FAULTED_UNMARKED``); ``sibling``;
+       ``walk_errors`` (a faulted request behind a held walk, its entry
+       repaired, invalidated and synced); ``+test=sync_worst`` by hand
    * - DR-22
      - r22e misses setup at SS by 28.6 ps on 23 endpoints (-0.17 ns in all).
        The worst path runs from ``u_regfile.read_addr_q[1]`` through the word

@@ -531,8 +531,8 @@ A BIST is run by this procedure:
 1. reset the TAP (``trst_n`` low with TMS at 1, or five TCK cycles with TMS at 1);
 2. load MBIST_CTRL, shift in 0 and update, then shift in 1 and update;
 3. wait 3,000 clk_fab cycles, which is enough when no command is in progress
-   (a command in progress is finished first, and a sync can wait for walk
-   reads);
+   (a command in progress is finished first, and a sync can take up to the
+   specification's sync bound);
 4. load MBIST_STATUS and shift out 11 bits, repeating while DONE is 0: pass is
    DONE 1 with every FAIL 0;
 5. load MBIST_CTRL and shift in 0, so that the next 1 starts a new run.
