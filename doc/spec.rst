@@ -608,12 +608,11 @@ Counting the first rising clk_fab edge after ``rst_fab_n`` rises as edge 1,
 edge 265. The count is two synchronizer edges, two edges that hand the sweep
 to the banks, 256 row writes, and four edges from the last write to the ready
 flops. Nothing in it depends on traffic or on clk_cfg as long as no BIST start
-arrives. RTL simulation takes the release at edge 1 whatever its phase. An
-edge count on the testbench's reset runs (``resets``, ``reset_min`` and
-``reset_edges``) found these figures at all 24 of their releases, which fell
-0.03 to 0.91 ns after a clk_fab edge. In silicon a release within the setup
-and hold window of the synchronizer's first flop can be taken one edge later,
-so every figure above can be one edge higher.
+arrives. RTL simulation takes the release at edge 1 whatever its phase, and
+the testbench checks both counts after every release of ``rst_fab_n`` in
+functional mode. In silicon a release within the setup and hold window of the
+synchronizer's first flop can be taken one edge later, so every figure above
+can be one edge higher.
 
 Integration rules for the resets:
 

@@ -142,6 +142,7 @@ module ssf_tb;
 
   task automatic finish_run();
     finished = 1'b1;
+    $display("ready counted from %0d fab reset releases", reset_ready_releases);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1004,6 +1005,9 @@ module ssf_tb;
   logic [15:0]   sync_prev = '0;
   int            fab_high_cycles = 0;
   realtime       fab_release_time = 0;
+  bit            cmd_ready_seen = 1'b0;
+  bit            port_ready_seen = 1'b0;
+  int            reset_ready_releases = 0;
   bit            fab_release_clean = 1'b0;
 
   always @(posedge rst_fab_n) begin
@@ -1088,6 +1092,29 @@ module ssf_tb;
     end
     if (rst_fab_n) begin
       fab_high_cycles++;
+    end
+
+    // Ready after the fab reset (specification, resets): cmd_ready from edge 263, ar_ready and aw_ready from 264,
+    // read here one edge later
+    if (fab_checks && !test_mode && fab_release_clean && fab_high_cycles > 2 && fab_high_cycles <= 300) begin
+      if (cmd_ready && !cmd_ready_seen) begin
+        cmd_ready_seen = 1'b1;
+        reset_ready_releases++;
+        if (fab_high_cycles - 1 != 263) begin
+          fail($sformatf("cmd_ready rose at clk_fab edge %0d after rst_fab_n rose, not 263", fab_high_cycles - 1));
+        end
+      end
+      if ((ar_ready || aw_ready) && !port_ready_seen) begin
+        port_ready_seen = 1'b1;
+        if (fab_high_cycles - 1 != 264 || !(ar_ready && aw_ready)) begin
+          fail($sformatf("ar_ready %b and aw_ready %b at clk_fab edge %0d after rst_fab_n rose, both expected from 264",
+                         ar_ready, aw_ready, fab_high_cycles - 1));
+        end
+      end
+    end
+    if (!rst_fab_n) begin
+      cmd_ready_seen = 1'b0;
+      port_ready_seen = 1'b0;
     end
 
     // Ingress
