@@ -2,6 +2,9 @@
 Configuration lock ECO: trials on r27g (r27t, r27v)
 ====================================================
 
+The lock is not in the current design. The scripts, documents and design review rows (DR-33 to DR-37) that
+this record cites are those of commit bb56e2d, where ``eco/lock/`` runs as it stands.
+
 The configuration lock (``CTRL.LOCK``, release 1.3) is made as an ECO on the
 final database of release 1.2's run r27g (``make lock-eco FLOW_VARIANT=r27t
 LOCK_FROM=r27g FLOW_CORES=8``, ``eco/lock/eco.mk``). These trials ran in a

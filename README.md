@@ -5,10 +5,7 @@ translation unit. It looks up every AXI read and write address request by
 StreamID in a cached two-level stream table, checks its address against 20
 base/limit regions, and hands it to the translation unit with its security
 state, bypass flag, attribute overrides and fault code. Two lookups a clock,
-a hit in 7 cycles (8 with a bank conflict). From release 1.3 the design has a
-configuration lock, `CTRL.LOCK`, which holds the programmed state against
-every later write until the fab reset; it is made as an ECO on release 1.2's
-routed database (below). It is one flat hardened level on
+a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
 ASAP7 at 1.066 GHz, with about 59,000 placed instances (47,704 synthesised cells) and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
@@ -148,30 +145,36 @@ locking write is not a directed bench case.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `2334584`: two reasoned changes after the freeze
-at `2f799a5` (design review, DR-22 and DR-23) split the register file's read
-into three stages and open the walk unit's hand-over gates from a flop, for the
-setup paths of r22e; each was read against the specification for hazards
-before the run. `rtl/` has not changed since, and r23 to r27 were built from it. A
-later RTL change needs a reason from a report, a review or a failing test.
-Areas of the first placement of the frozen RTL (r20c, `flow/check_floorplan.py`):
-cells 7,620.8 um2 (49,199 cells), macros 7,820.4 um2, core 36,209.7 um2 (die
-37,324.8 um2); utilization 43.1% against the 53% starting target. The outline
-stays as it is (design review, DR-9).
+The RTL was frozen at `2f799a5`. Two reasoned changes after the freeze
+(design review, DR-22 and DR-23) split the register file's read into three
+stages and open the walk unit's hand-over gates from a flop, for the setup
+paths of r22e; r23 to r27 were built from that RTL (`2334584`). Commit
+`d4f395e` mends two faults that failing tests showed (design review, DR-11 and
+DR-21): the sync now marks requests parked with a fault code and keeps the
+mark of one that parks or goes back to waiting with a fault code
+(`ssf_missq.sv`, `ssf_result.sv`), and the register port's refuse path no longer
+reloads the held read data and error while the fab reset is asserted
+(`ssf_reg_port.sv`). r28 is built from it. A later RTL change needs a reason
+from a report, a review or a failing test. Areas of the first placement of
+the frozen RTL (r20c, `flow/check_floorplan.py`): cells 7,620.8 um2 (49,199
+cells), macros 7,820.4 um2, core 36,209.7 um2 (die 37,324.8 um2); utilization
+43.1% against the 53% starting target. The outline stays as it is (design
+review, DR-9).
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants) for release 1.2's configuration and the lock's, the lock mutants, the mutant proof, both model tests, the flow through global placement, the early sign-off of the placed database, the floorplan and scan check, the footprint check's negative test, the mode check on the placed database with its negative test, and the run comparison's negative test |
+| `make ci` (what `.ci/run` calls) | sign-off of the sources (lock, design, bench, coverage, mutants), the register port's held-field check and its negative test, the mutant proof, both model tests, the flow through global placement, the early sign-off of the placed database, the floorplan and scan check, the footprint check's negative test, the mode check on the placed database with its negative test, and the run comparison's negative test |
 | `make bench` | the testbench through the sign-off command |
+| `make reg-hold`, `make reg-hold-fails` | the bench's twelve runs on the RTL with the register port's held read data and error checked inside the port by a bound module (`tests/reg_hold/`), and the check seen to fail on a port whose refuse path acts during the fab reset (both in CI) |
 | `make mutants` | bench, line and branch coverage and mutants through the sign-off command |
 | `make mutant-proof` | the proof that the surviving mutant at `rtl/ssf_mbist.sv` line 106 changes no output, and the same proof failing on a different edit there (`tests/mutants/`) |
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make cts route finish` | clock trees, global and detailed routing, fill and the GDS (`FLOW_VARIANT` names the run folder) |
 | `make eco FLOW_VARIANT=B ECO_FROM=A` | repair of run A's routed database at extracted parasitics (`flow/eco.tcl`: setup in rounds of sizing and Vt swaps with a new extraction after each, useful skew on clock gates by `flow/eco_skew.tcl`, hold and slew), routing along A's guides, fill and the GDS as run B |
-| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, the mode check, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 190 minutes to Af on 8 threads in r27, 221 to the end of Ag's checks. Then the lock ECO on Ag as run Al, the lock configuration's sign-off run on Al, its before-and-after timing and the same project checks (not yet run as a whole; Al misses setup until the patch's repair at extracted parasitics is written) |
+| `make signoff FLOW_VARIANT=A` | the flow to A's routed database, two ECO passes as runs Ae and Af with their GDS, the last setup misses mended in place as run Ag (`make eco-swap`, `flow/eco_swap.tcl`), the whole sign-off run on Ag with its record, then the layout checks, the mode check, shift, four-state and TAP MBIST on Ag's final netlist and the drop at the stated load; outside CI, 190 minutes to Af on 8 threads in r27 |
 | `make tree-report FLOW_VARIANT=A` | clock arrival spread, clock slew and gate-enable slack of A's tree-stage database at SS and TT |
 | `make ir-stated-load FLOW_VARIANT=A` | static drop at 1.25 times the stated load, solved per rail on the map of a whole sign-off run's instance powers scaled by class, with the worst point's split by layer and a picture per rail (`flow/ir_stated_load.py`; `tests/ir_stated_load_fails.sh`, run by `make layout-check-tests`, is its negative test) |
 | `make footprint-check FLOW_VARIANT=A`, `make footprint-check-fails` | run A's LEF abstract against release 1.0's outline, pins and supply shapes (`flow/footprint_r25f.tsv`), and the check seen to fail on moved pins (in CI) |
@@ -180,18 +183,13 @@ stays as it is (design review, DR-9).
 | `make scan-shift`, `make four-state` (`DFT_DB=...`) | shift through the twelve chains, and the Icarus reset check, on a flow database (the newest placed one by default) |
 | `make tap-mbist`, `make tap-mbist-fault` (`DFT_DB=...`) | March C- started and read through the TAP pins of a netlist with the sequence of the test procedures, and the same with each macro faulted in turn |
 | `make compare-runs VARIANT_A=A VARIANT_B=B` (`COMPARE_A=`, `COMPARE_B=` results folders), `make compare-runs-fails` | the stage outputs of two `make signoff` runs (synthesis netlist, placed, tree, global and detailed route databases, and each of Ae, Af and Ag's final database, DEF, netlist, SPEF and GDS) by MD5 sum, and where the bytes differ by content without the dates that tools stamp in (`flow/compare_runs.py`) |
-| `make lock-sources` | the frozen RTL, bench, model and model tests copied to `build/eco/lock/src/` with the patches of `eco/lock/` applied, and a `design.json` naming the copy |
-| `make lock-eco FLOW_VARIANT=B LOCK_FROM=A` | the configuration lock as an ECO on run A's final database, as run B: the patched copy synthesized with the frozen script, the changed endpoints found (`eco/lock/cone_diff.py`), the patch copied in, LOCK stitched after `CTRL.EN`, the patch's nets repaired, the block routed again along the old guides, fill and the GDS (`eco/lock/eco_lock.tcl`, `eco/lock/eco_lock_route.tcl`) |
-| `make lock-timing FLOW_VARIANT=B LOCK_FROM=A`, `make lock-timing-fails` | every endpoint's setup and hold in the four modes at SS and FF on A and B, the before-and-after table and the endpoints made worse (`eco/lock/timing_compare.py`), and the table seen to fail |
-| `make lock-frozen-except FLOW_VARIANT=B LOCK_FROM=A` | the lock configuration's `[frozen]` table from the actual difference of A's and B's databases, with the cells by kind (`eco/lock/frozen_except.py`, writes `signoff/ssf_lock_frozen.toml`) |
-| `make lock-bench`, `make lock-mutants`, `make lock-mutants-fails`, `make lock-model-test` | the lock configuration's sign-off groups of the sources with coverage and mutants, the hand-written lock mutants and their negative test, and the patched model's tests (all in CI) |
 | `make record-images FLOW_VARIANT=A` | the finish stage's pictures of run A, scaled into `runs/` |
 | `make views FLOW_VARIANT=A`, `make views-check`, `make views-top` (each check with its `-fails` target) | the hand-off views of run A in `build/views/A/` (GDS, LEF, netlists, SPEF, SDC, late and early Liberty), their check against the flat timing on both sides, and a top level that places and routes to the abstract (`doc/views.rst`) |
 
 Tools this project needs, all installed on the machine: the `signoff`
 command (the project's sign-off, which only a SIGNOFF PASS signs off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
-read_slang, SymbiYosys with ABC (`make mutant-proof`), Verilator, Icarus Verilog, OpenROAD, KLayout, GNU patch, Python 3 with pytest, NumPy and SciPy
+read_slang, SymbiYosys with ABC (`make mutant-proof`), Verilator, Icarus Verilog, OpenROAD, KLayout, Python 3 with pytest, NumPy and SciPy
 (`requirements-dev.txt`), and rumur from Debian for `make model`. `build/` holds
 every result and may be a link to a cache folder. A flow stage is redone when
 the content of one of its inputs changes (MD5 stamps in `build/stamps/`), not
@@ -202,14 +200,14 @@ it was made from.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `ssf.sv` is the top (release 1.2, frozen) |
-| `eco/lock/` | release 1.3: the lock's patches to the RTL, bench and model, and the ECO stage's scripts |
+| `rtl/` | SystemVerilog, one module per file; `ssf.sv` is the top |
+| `eco/lock/` | the configuration lock as an ECO on r27g: patches and scripts that run as they stand at commit bb56e2d, outside the build and CI (`eco/lock/README.md`) |
 | `sim/macros/` | behavioural models of the three fakeram macros |
 | `tb/` | the self-checking testbench |
 | `model/` | Python reference model, trace checker, Murphi models |
 | `constraints/` | SDC by mode: func, mbist, capture, shift, and the flow's own |
 | `flow/` | ORFS configuration, floorplan generator, pin order, power grid, scan scripts, checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `tests/` | model tests, scan shift, TAP and four-state checks, test inputs in `tests/cases/` |
+| `tests/` | model tests, scan shift, TAP and four-state checks, the register port's held-field check, test inputs in `tests/cases/` |
 | `runs/` | table of runs and run records with pictures and report excerpts |
 | `doc/` | specification, interface specification, design review, protocol models, test procedures, integration notes |
