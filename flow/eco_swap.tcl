@@ -1,5 +1,7 @@
 # Last setup misses of a routed run mended in place: each capture flop whose endpoint misses the margin in the mode
-# is swapped to the SLVT flop of the same size, which has the same footprint and pins, so no wire moves
+# is swapped to the SLVT flop of the same size, and on a path that ends at an output port, where there is no capture
+# flop, each combinational cell between the launching flop and the port is swapped to its SLVT twin. A twin has the
+# same footprint and pins, so no wire moves
 # Environment: SWAP_LIBS, SWAP_DB_IN, SWAP_SPEF, SWAP_MODE, SWAP_MARGIN (ps), SWAP_DB_OUT; SWAP_HOLD=1 only
 # reads the worst hold of the mode and fails below zero
 foreach lib $::env(SWAP_LIBS) { read_liberty $lib }
@@ -21,19 +23,47 @@ if {[info exists ::env(SWAP_HOLD)] && $::env(SWAP_HOLD)} {
 
 puts "SSF SWAP: $::env(SWAP_MODE) worst setup before [format %.2f [worst max]] ps"
 set swapped {}
+set swapped_gates {}
+
+# The launching flop is left as it is: an earlier clock to QN would also move its scan link's hold
+proc swap_output_path {path slack} {
+    global swapped_gates
+    set count 0
+    foreach point [get_property $path points] {
+        set instance [[get_property $point pin] instance]
+        set master [get_property $instance ref_name]
+        if {[regexp {^(SDF|DFF|ICG|DLL|DHL)} $master]} { continue }
+        if {![regexp {^(\w+_ASAP7_75t_)(L|R)$} $master -> stem]} { continue }
+        if {[get_lib_cells -quiet */${stem}SL] == ""} { continue }
+        set name [get_full_name $instance]
+        if {$name in $swapped_gates} { continue }
+        replace_cell $instance ${stem}SL
+        lappend swapped_gates $name
+        incr count
+        puts "SSF SWAP: $name $master -> ${stem}SL"
+    }
+    puts "SSF SWAP: output [get_full_name [get_property $path endpoint]] at $slack ps, $count gates of its path swapped"
+}
+
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                   -slack_max $::env(SWAP_MARGIN)] {
-    set cell [get_cells -of_objects [get_property $path endpoint]]
+    set slack [format %.2f [get_property $path slack]]
+    set endpoint [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $endpoint]] != ""} {
+        swap_output_path $path $slack
+        continue
+    }
+    set cell [get_cells -of_objects $endpoint]
     set master [get_property $cell ref_name]
     if {![regexp {^((?:SDFH|DFFH)\w*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-        puts "SSF SWAP: [get_full_name $cell] ($master) at [format %.2f [get_property $path slack]] ps is not a flop with a faster Vt, left"
+        puts "SSF SWAP: [get_full_name $cell] ($master) at $slack ps is not a flop with a faster Vt, left"
         continue
     }
     set name [get_full_name $cell]
     if {$name in $swapped} { continue }
     replace_cell $cell ${stem}SL
     lappend swapped $name
-    puts "SSF SWAP: $name $master -> ${stem}SL at [format %.2f [get_property $path slack]] ps"
+    puts "SSF SWAP: $name $master -> ${stem}SL at $slack ps"
 }
-puts "SSF SWAP: $::env(SWAP_MODE) [llength $swapped] flops swapped, worst setup after [format %.2f [worst max]] ps"
+puts "SSF SWAP: $::env(SWAP_MODE) [llength $swapped] flops and [llength $swapped_gates] gates swapped, worst setup after [format %.2f [worst max]] ps"
 write_db $::env(SWAP_DB_OUT)
