@@ -45,25 +45,31 @@ proc swap_output_path {path slack} {
     puts "SSF SWAP: output [get_full_name [get_property $path endpoint]] at $slack ps, $count gates of its path swapped"
 }
 
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                  -slack_max $::env(SWAP_MARGIN)] {
-    set slack [format %.2f [get_property $path slack]]
-    set endpoint [get_property $path endpoint]
-    if {[get_ports -quiet [get_full_name $endpoint]] != ""} {
-        swap_output_path $path $slack
-        continue
+# A swap moves the worst path of an endpoint onto its next slowest branch, so the rounds go on while they swap
+for {set round 1} {$round <= 4} {incr round} {
+    set before [expr {[llength $swapped] + [llength $swapped_gates]}]
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $::env(SWAP_MARGIN)] {
+        set slack [format %.2f [get_property $path slack]]
+        set endpoint [get_property $path endpoint]
+        if {[get_ports -quiet [get_full_name $endpoint]] != ""} {
+            swap_output_path $path $slack
+            continue
+        }
+        set cell [get_cells -of_objects $endpoint]
+        set master [get_property $cell ref_name]
+        if {![regexp {^((?:SDFH|DFFH)\w*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+            puts "SSF SWAP: [get_full_name $cell] ($master) at $slack ps is not a flop with a faster Vt, left"
+            continue
+        }
+        set name [get_full_name $cell]
+        if {$name in $swapped} { continue }
+        replace_cell $cell ${stem}SL
+        lappend swapped $name
+        puts "SSF SWAP: $name $master -> ${stem}SL at $slack ps"
     }
-    set cell [get_cells -of_objects $endpoint]
-    set master [get_property $cell ref_name]
-    if {![regexp {^((?:SDFH|DFFH)\w*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-        puts "SSF SWAP: [get_full_name $cell] ($master) at $slack ps is not a flop with a faster Vt, left"
-        continue
-    }
-    set name [get_full_name $cell]
-    if {$name in $swapped} { continue }
-    replace_cell $cell ${stem}SL
-    lappend swapped $name
-    puts "SSF SWAP: $name $master -> ${stem}SL at $slack ps"
+    puts "SSF SWAP: $::env(SWAP_MODE) round $round, worst setup [format %.2f [worst max]] ps"
+    if {[llength $swapped] + [llength $swapped_gates] == $before || [worst max] >= $::env(SWAP_MARGIN)} { break }
 }
 puts "SSF SWAP: $::env(SWAP_MODE) [llength $swapped] flops and [llength $swapped_gates] gates swapped, worst setup after [format %.2f [worst max]] ps"
 write_db $::env(SWAP_DB_OUT)
