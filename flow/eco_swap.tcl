@@ -1,7 +1,7 @@
 # Last setup misses of a routed run mended in place: each capture flop whose endpoint misses the margin in the mode
-# is swapped to the SLVT flop of the same size, and on a path that ends at an output port, where there is no capture
-# flop, each combinational cell between the launching flop and the port is swapped to its SLVT twin. A twin has the
-# same footprint and pins, so no wire moves
+# is swapped to the SLVT flop of the same size, and on a path that ends at an output port or at a flop that is SLVT
+# already, each combinational cell between the launching flop and the endpoint is swapped to its SLVT twin. A twin
+# has the same footprint and pins, so no wire moves
 # Environment: SWAP_LIBS, SWAP_DB_IN, SWAP_SPEF, SWAP_MODE, SWAP_MARGIN (ps), SWAP_DB_OUT; SWAP_HOLD=1 only
 # reads the worst hold of the mode and fails below zero
 foreach lib $::env(SWAP_LIBS) { read_liberty $lib }
@@ -25,14 +25,15 @@ puts "SSF SWAP: $::env(SWAP_MODE) worst setup before [format %.2f [worst max]] p
 set swapped {}
 set swapped_gates {}
 
-# The launching flop is left as it is: an earlier clock to QN would also move its scan link's hold
-proc swap_output_path {path slack} {
+# The launching flop is left as it is, since an earlier clock to QN would also move its scan link's hold, and hold
+# buffers keep their delay
+proc swap_path_gates {path slack} {
     global swapped_gates
     set count 0
     foreach point [get_property $path points] {
         set instance [[get_property $point pin] instance]
         set master [get_property $instance ref_name]
-        if {[regexp {^(SDF|DFF|ICG|DLL|DHL)} $master]} { continue }
+        if {[regexp {^(SDF|DFF|ICG|DLL|DHL|HB)} $master]} { continue }
         if {![regexp {^(\w+_ASAP7_75t_)(L|R)$} $master -> stem]} { continue }
         if {[get_lib_cells -quiet */${stem}SL] == ""} { continue }
         set name [get_full_name $instance]
@@ -42,7 +43,7 @@ proc swap_output_path {path slack} {
         incr count
         puts "SSF SWAP: $name $master -> ${stem}SL"
     }
-    puts "SSF SWAP: output [get_full_name [get_property $path endpoint]] at $slack ps, $count gates of its path swapped"
+    puts "SSF SWAP: [get_full_name [get_property $path endpoint]] at $slack ps, $count gates of its path swapped"
 }
 
 # A swap moves the worst path of an endpoint onto its next slowest branch, so the rounds go on while they swap
@@ -53,11 +54,15 @@ for {set round 1} {$round <= 4} {incr round} {
         set slack [format %.2f [get_property $path slack]]
         set endpoint [get_property $path endpoint]
         if {[get_ports -quiet [get_full_name $endpoint]] != ""} {
-            swap_output_path $path $slack
+            swap_path_gates $path $slack
             continue
         }
         set cell [get_cells -of_objects $endpoint]
         set master [get_property $cell ref_name]
+        if {[regexp {^(SDFH|DFFH)\w*_ASAP7_75t_SL$} $master]} {
+            swap_path_gates $path $slack
+            continue
+        }
         if {![regexp {^((?:SDFH|DFFH)\w*_ASAP7_75t_)(L|R)$} $master -> stem]} {
             puts "SSF SWAP: [get_full_name $cell] ($master) at $slack ps is not a flop with a faster Vt, left"
             continue
