@@ -107,6 +107,18 @@ the number of clk_fab edges that the specification gives (Resets). The bridge
 must not expect ready sooner. The four-state reset check on r22's final
 netlist saw the readies rise at the same edges.
 
+``rst_fab_n`` must be held for its full 20 ns even when it asserts alone. A
+shorter pulse can end while the register front end's request is still high,
+and the refuse path then reloads the held read word while clk_cfg may be
+taking it, so ``reg_rdata`` can be torn.
+
+Software that waits for a sync must allow for the specification's sync bound
+(Commands, invalidation and sync), 17L + 1,550 clk_fab cycles for walk reads
+answered within L cycles. A request parked with a fault code holds the sync
+until the TU has taken it, and the requests ahead of it in its miss queue may
+each have to walk again first. The bound assumes that no request accepted
+after the sync misses, since later misses can hold the walk trackers.
+
 In both scan modes ``test_mode`` takes each reset pin around its
 synchronizer, and the tester holds all three resets inactive. The test
 procedures give the pin settings of every test mode.

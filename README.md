@@ -80,68 +80,65 @@ r26g with the corrected constraints; design review, DR-29 to DR-32).
 
 ## Status
 
-Release 1.3 (the configuration lock) is not made yet. The lock is specified
-(interface specification, Configuration lock; specification, Register file;
-design review, DR-33 to DR-37), the RTL, reference model and bench changes are
-patches in `eco/lock/` that `make lock-sources` applies to a copy, and the ECO
-stage is scripted (`make lock-eco`, in `make signoff`) with its own sign-off
-configuration, `signoff/ssf_lock.toml`. On the
-patched copy the bench passes all twelve runs with every lock case, 17 of 17
-hand-written lock mutants are caught (`make lock-mutants`), and the sign-off
-mutants are 27 of 30 and 19 of 20 with 98.24% of lines and 95.40% of branches
-covered; CI runs all of these. Two trials of the ECO stage on r27g (run
-records, Configuration lock ECO: trials on r27g, r27t and r27v) found and
-fixed the stage's faults listed there; in r27v the scan shift, the frozen
-checks, the bench and LVS pass on the ECO's layout. Its layout still misses
-setup by up to 324 ps at SS on the patch's cones (r27t and r27v), because the
-copied gates come from a synthesis
-netlist that no placement repair has seen. A repair of the patch's nets at
-the parasitics extracted from their wires is the next step and is not
-written; the flow's ECO pass can't serve, since its useful skew would change
-the clock tree that the frozen table keeps. Not yet run: that repair, the
-ECO's sign-off on a layout that meets timing, the goals on the frozen figures
-that are to come from it, and the one release run from a clean checkout.
-Until then the figures below are release 1.2's.
-
-Release 1.2 is made from run r27g at commit bcd819f (release note) and is not
-signed off: its sign-off run ends SIGNOFF OPEN, and only SIGNOFF PASS signs
-off. Release 1.1 (run r26g, commit 23f026f) and release 1.0 (run r25f, commit
+Release 1.2.1 mends two faults of release 1.2 and adds no feature. A request
+parked with a fault code now holds a sync mark, so a sync completes only after
+the TU has taken it, and the register port's held read data and error no
+longer change while clk_cfg may be taking them in a fab reset (design review,
+DR-21 and DR-11). Its layout is run r28g, a new `make signoff` run on the
+mended RTL with release 1.2's flow and footprint, and its sign-off and the
+project's checks ran at a later commit on that layout (run records, Release
+run of release 1.2.1). It is not signed off: only SIGNOFF PASS signs off.
+Release 1.2 (run r27g, commit bcd819f), 1.1 (r26g, 23f026f) and 1.0 (r25f,
 2a4df32) stay buildable from their own commits.
+
+The configuration lock (`CTRL.LOCK`) is not in the design. Its patches, ECO
+scripts and sign-off configuration stay in `eco/lock/` and `signoff/ssf_lock*.toml`,
+outside the build and CI, and run as they stand at commit bb56e2d, where the
+documents also carry its specification (run records, Configuration lock ECO:
+trials on r27g).
 
 Closed: specification and interface specification (`doc/`), design review
 table, Murphi models of the messages and the bank pipeline (`make model`),
 Python reference model and its tests, full RTL, a twelve-run self-checking
-testbench that passes with 27 of 30 mutants caught, synthesis, floorplan and
+testbench with the mutants caught as below, synthesis, floorplan and
 placement, scan insertion and stitching, clock trees with split and balanced
 clock gates, routing, the two ECO passes and the last-miss stage, the GDS,
 setup and hold in all four modes at SS and FF with every register clocked in
 every mode (`make mode-check`), routing, DRC and LVS, the shift simulation,
 the four-state reset check and MBIST through the TAP on the final netlist,
 the drop at the stated load on its own map, the hand-off views with late and
-early arcs and their check, the footprint check against release 1.0, one
-release run from a clean checkout at one commit that reproduces release 1.1
-in content, test procedures and integration notes.
+early arcs and their check, the footprint check against release 1.0, test
+procedures and integration notes.
 
 Open: the outline goal that the 84 um macro rules out in a 5:1 die (in
-`signoff/pending`), the project's 30 ps clk_fab spread target (69.0 ps, in
+`signoff/pending`), the project's 30 ps clk_fab spread target (in
 `signoff/pending`), the databases' MD5 sums from global routing on, which do
 not repeat from run to run although their content does, and four surviving
-mutants: one proved to change no output by `make mutant-proof`, one that a
-directed test reaches and still passes, and two that change only the BIST's
-start time, each with its reason in the run records (Release run). The views'
-negative test needed a fix after the release commit (run records, Release run
-of release 1.2). Acceptance of the abstract in the top-level floorplan is the
+mutants, each with its reason in the run records (Release run of release
+1.0). Acceptance of the abstract in the top-level floorplan is the
 translation-unit owner's and is awaited; this repository claims nothing about
 it.
 
-Weaknesses of the lock, listed in the specification and the integration notes:
-the block does not enforce that the chip asserts `rst_fab_n` after every
-test-mode session and after any time `scan_en` was 1 (scan loads LOCK, and
-`scan_en` alone opens the region registers' clock gates past it, DR-34); a
-locking write whose fab reset falls within two clk_cfg edges of its
-acknowledge is acknowledged without `reg_err` and leaves LOCK at 0, so firmware
-reads `CTRL` back; a fill that takes `ERR_INJECT` in the same edge as the
-locking write is not a directed bench case.
+Weaknesses, listed in the specification and the integration notes where they
+bear on use:
+
+- The sync bound, 17L + 1,550 cycles from the edge that takes the sync
+  (specification, Commands, invalidation and sync), holds only when no
+  request accepted after the sync misses and every replay after a request's
+  own fill hits. Misses after the sync can hold the trackers that a queue
+  head needs, and AR takes a free tracker before AW, so without those
+  conditions no bound was derived.
+- The mark kept on a request that parks, or goes back to waiting, in the
+  cycle of its StreamID's fault broadcast (`push_faulted`,
+  `requeue_faulted`) follows the specification's rule, but no test reaches
+  that cycle.
+- A fab reset shorter than the specification's 20 ns can end while the front
+  end's request is still high, and the refuse path then reloads the held word
+  while clk_cfg may be taking it (seen with 2, 5 and 10 ns resets in a probe
+  of `test=reset_min`, none from 15 ns on).
+- `make four-state-rtl` does not compile on Icarus Verilog 13 (33 elaboration
+  errors on constant selects in the RTL); the four-state check of `make
+  signoff` runs on the final netlist and passes.
 
 ## RTL freeze
 
