@@ -513,7 +513,12 @@ clk_fab cycles after the request is seen, since the register file registers
 the address, then a one-hot word select, then the data. A request that is
 already high when the fab side leaves reset is acknowledged with ``reg_err``
 and not performed, so even a fab reset too short for clk_cfg to see neither
-hangs nor repeats an access.
+hangs nor repeats an access. The fab side loads no read data or error while
+it is in reset, and a fab reset of the minimum length ends after the front
+end has dropped its request, so the word and error that clk_cfg takes stay as
+they were loaded with the acknowledge. A shorter fab reset can end with the
+request still high, and its refuse then reloads them while clk_cfg may be
+taking them.
 
 A register write takes effect at one clk_fab edge. A region register write is
 seen by every request whose region compare (edge 0 to 1) comes after that
