@@ -2,6 +2,57 @@
 Stream security filter: releases
 ==========================================
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is the layout of run r28g. It mends two faults of release 1.2's
+RTL and adds no feature. It keeps release 1.0's footprint and release 1.2's
+flow, constraints and sign-off configuration. It is **not signed off**: only
+SIGNOFF PASS signs off.
+
+What changed, and why
+---------------------
+
+* Sync marks (design review, DR-21). The miss queue counted a request parked
+  with a fault code as parked, so a sync left it unmarked and completed before
+  it. A repaired, invalidated and synced stream table entry could then still
+  be answered with its old fault. Such a request is now marked, and a request
+  that parks or goes back to waiting with a fault code keeps its mark. The
+  sync bound is derived again for the mended design (specification, Commands,
+  invalidation and sync): 17L + 1,550 cycles.
+* Register port (DR-11). The fab reset left the refuse path open while the
+  front end's request was still high, so the held read word and error were
+  reloaded while clk_cfg could be taking them. The refuse path is now shut
+  during the fab reset. The held fields' crossing reason in the sign-off
+  configuration says when they are loaded.
+* Tests. The bench repairs, invalidates and syncs a stream table entry whose
+  request waits faulted behind a held walk (``test=walk_errors``), runs reads
+  and writes with a fab reset from each clk_fab cycle of the access
+  (``test=resets``, ``test=reset_min``), and checks the edge counts from the
+  fab reset's release to ready. ``make reg-hold`` checks the held word inside
+  the port. Each fails on release 1.2's RTL.
+* Documents. The specification and the interface specification settle
+  fifteen rules of the ports and registers that a reader could not tell
+  (arbitration after reset, the LFSR seed, address wrap, tracker priority,
+  DISABLED on a faulted replay, command order, reset to ready, the register
+  handshake, STATUS, WALK_ATTR, ERR_INJECT, ECC_STATUS, stale walks and the
+  sync bound).
+* The last-miss stage also swaps the combinational cells of a missing path to
+  their SLVT twins where the path ends at an output port or at a flop that is
+  SLVT already, in rounds (``flow/eco_swap.tcl``).
+* The configuration lock's ECO is no longer part of ``make signoff`` or CI;
+  it runs as it stands at commit bb56e2d (``eco/lock/README.md``).
+
+Release
+-------
+
+@RELEASE_TABLE@
+
+Open items
+----------
+
+@RELEASE_OPEN@
+
 Release 1.2
 ===========
 

@@ -47,3 +47,6 @@ r27g,2026-12-26,bcd819f,6_final (GDS),+2.1,0,"+9.6 (FF, every mode; shift +22.7 
 r27t,2026-12-26,3d906b1 (working tree),6_final (GDS),-324.4,,+8.5 (FF),0,0,,,,"REGIONS 20; lock ECO trial on r27g (make lock-eco FLOW_VARIANT=r27t LOCK_FROM=r27g FLOW_CORES=8, working tree, r27g hard-linked): 140 generic endpoints changed, 259 patch gates, 158 dead gates removed, 58 repair buffers; whole block routed again along the old guides, 0 violations; setup -324.4 ps SS (115 endpoints, the patch cones and u_aw_ingress.ready_q -5.0), hold +8.5 FF; sign-off: frozen 7 of 7, equivalence failed (numbered registers), gate simulation failed in test=ecc (clock gate parts kept the old enable); scan shift 12 of 12; runs/r27t_lock_trial.rst"
 r27u,2026-12-26,3d906b1 (working tree),stopped in ECO pass,,,,,,,,,"flow's ECO pass on r27t, stopped during its repair because r27t is wrong in function; runs/r27t_lock_trial.rst"
 r27v,2026-12-26,c969983 (working tree),6_final (GDS),-324.0,,"+7.0 (FF, every mode)",0,0,,,,"REGIONS 20; lock ECO second trial on r27g with the numbered registers renamed and the clock gate parts moved with their gates (205 parts): 259 patch gates, 317 removed (61 buffers of the parts' old enables), 36 repair buffers, 10 start cells resized (1 moved); routed again along the old guides, 0 violations, 0 antenna violations; setup -324.0 ps SS on 308 endpoints, all in u_regfile (the patch's cones and the parts' enables; 211 pins over the slew limit at SS); u_aw_ingress.ready_q +5.2 ps; hold +7.0 FF; sign-off SIGNOFF FAIL, 24 passed: frozen 7 of 7, bench 17 of 17, gate simulation 24 of 24, rtl 7 of 7, crossings, LVS, DRC, routing, power, IR pass; failed slack, electrical, record (no ssf_lock row yet) and equiv (68 registers undecided, none differing); frozen figures cells_added 296, cells_removed 317, cells_resized 10, cells_moved 1, nets_rerouted 30409; scan shift 12 of 12; runs/r27t_lock_trial.rst"
+r28,2026-12-27,b0a6392,5_route,-20.3 (flow figure read by the first ECO pass),,-4.2 (flow figure),0,0,,,,"REGIONS 20; release run of release 1.2.1 on the RTL of d4f395e (sync marks on requests parked with a fault code, no refuse during the fab reset): make signoff FLOW_VARIANT=r28 FLOW_CORES=8 from a clean clone of b0a6392, build/ on an empty cache folder; global route 0 overflow; detailed route 0 violations; 114 minutes to the routed database; runs/r28_release.rst"
+r28e,2026-12-27,b0a6392,6_final (GDS),-36.2 (flow figure),-762.8,+8.7 (flow figure),0,0,,,,"REGIONS 20; first ECO pass: repaired to +16.4 ps before routing (3 clock gates sized, useful skew 28 parts, 84 hold buffers, 425 cells new or resized), routed -36.2 ps; ar_sid[9] to u_aw_ingress.ready_q through a 151 ps hold buffer at the port -28.9 ps at SS in func; runs/r28_release.rst"
+r28f,2026-12-27,b0a6392,6_final (GDS),-10.2 (flow figure; -13.7 at SS in func),-12.9,+9.5 (flow figure),0,0,,,,"REGIONS 20; second ECO pass: +17.3 ps before routing (useful skew 38 parts, 33 hold buffers, 202 cells new or resized), routed -10.2 ps; at SS in func -13.7 ps on tu_ar_ctx[11] (output paths of the AR verdict select), which b0a6392's last-miss stage could not mend; runs/r28_release.rst"
