@@ -6,9 +6,13 @@ Release 1.2.1
 =============
 
 Release 1.2.1 is the layout of run r28g. It mends two faults of release 1.2's
-RTL and adds no feature. It keeps release 1.0's footprint and release 1.2's
-flow, constraints and sign-off configuration. It is **not signed off**: only
-SIGNOFF PASS signs off.
+RTL and adds no feature. It keeps release 1.2's flow, constraints and sign-off
+configuration, and release 1.0's outline, macro sites and pin order. It does
+**not** keep release 1.0's pin positions: every north and south pin lies 0.96
+to 1.25 um west of its place (``make footprint-check``: FOOTPRINT FAIL), since
+the flow places the pins for the netlist it is given and the netlist changed.
+A top level that placed the 1.0 to 1.2 abstracts must take the 1.2.1 pins
+from its LEF. It is **not signed off**: only SIGNOFF PASS signs off.
 
 What changed, and why
 ---------------------
@@ -46,12 +50,73 @@ What changed, and why
 Release
 -------
 
-@RELEASE_TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commits
+     - b0a6392 for r28, r28e and r28f (one clean ``make signoff``, stopped in
+       its last-miss stage); 6d31502 for r28g, its sign-off run and the
+       project's checks, on the same build folder
+   * - RTL
+     - commit d4f395e
+   * - run
+     - r28 (routed base), r28e and r28f (ECO passes), r28g (last-miss stage:
+       8 flops and 46 path gates to SLVT); 298 minutes to r28f on 8 threads
+       beside the testbench jobs of the release
+   * - sign-off
+     - ``signoff run signoff/ssf.toml -D variant=r28g --record``: SIGNOFF OPEN,
+       26 checks pass, the outline goal open; record in ``runs/signoff.csv``
+   * - timing
+     - setup +5.4 ps at SS (func, mbist, capture), outputs +29.8 ps; shift
+       setup +4.103 ns at SS (a clock gate's enable check), shift outputs
+       +4.468 ns; hold +9.5 ps at SS and FF in every mode; clock slew 44.8 ps
+       at TT; clk_fab port skew 34.0 ps against 46.9 ps
+   * - power and IR drop (estimates)
+     - 62.82 mW at the workload; drop 1.24% VDD and 1.27% VSS against 2.4%
+   * - bench
+     - 17 of 17 sign-off bench items, 24 of 24 on the netlist with the cases
+       of both mends; 27 of 30 mutants and 19 of 20 in control logic caught;
+       97.8% of lines and 94.7% of branches
+   * - views
+     - ``make views``, ``make views-check`` (VIEWS CHECK PASS, within
+       0.28 ps), ``make views-top`` (15 of 15 pins, 0 markers); ``make
+       footprint-check``: FOOTPRINT FAIL (pins above)
+   * - MD5 sums of r28g
+     - ``6_final.odb`` b35174fd6174c8b8505196193bf6bffa, ``6_final.def``
+       134b35533b5dcbc1e5147a0e1b73b68f, ``6_final.v``
+       3c34edd79ee37441bd0f27a86434f499, ``6_final.spef``
+       01c77870890614f688e96651aee0e094, ``6_final.gds``
+       b883b2c645beb7a5bdc8f3817290880e; the database sums from global routing
+       on do not repeat from run to run, their content does
+
+To build release 1.2.1 again, check out 6d31502 or later into an empty folder,
+link ``build/`` to an empty folder, copy the locked limits in and run ``make
+signoff FLOW_VARIANT=r28 FLOW_CORES=8``, then ``make views``, ``make
+views-check`` and ``make views-top`` with ``FLOW_VARIANT=r28g``. To build
+release 1.2, check out bcd819f and run ``make signoff FLOW_VARIANT=r27
+FLOW_CORES=8``.
 
 Open items
 ----------
 
-@RELEASE_OPEN@
+* Footprint: the north and south pins moved by about 1 um (above). The
+  next run must place every pin from release 1.0's table
+  (``flow/footprint_r25f.tsv``).
+* Outline goal: 37,324.8 um2 against 30,450 um2 (design review, DR-9); in
+  ``signoff/pending``. This is why the verdict is OPEN.
+* Project clock check: clk_fab spread 92.9 ps at SS and 71.0 ps at FF against
+  the project's 30 ps; in ``signoff/pending``.
+* Setup margin +5.4 ps at SS, after the last-miss stage took 46 gates to SLVT.
+* The sync bound holds only without misses after the sync; the mark on a
+  request that parks in its StreamID's fault broadcast is reached by no test;
+  a fab reset shorter than 20 ns can still tear the held read word (README,
+  weaknesses).
+* Mutants: four survivors with their reasons (run records, Release run of
+  release 1.0).
+* Acceptance of the abstract in the top-level floorplan is the
+  translation-unit owner's and is awaited.
 
 Release 1.2
 ===========

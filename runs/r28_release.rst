@@ -138,14 +138,75 @@ Project checks on r28g
 Views
 -----
 
-@VIEWS@
+In the second clone, on r28g: ``make views`` built every view; ``make views-check``: VIEWS CHECK PASS (0 misses),
+inputs and outputs within 0.28 ps of flat timing late and early in every mode and corner; ``make views-top``: 15 of
+15 pins routed, 0 detailed routing markers. ``make views-check-fails`` was not run in this session.
+
+``make footprint-check``: **FOOTPRINT FAIL**. The outline and the pin order on all four edges pass, and the west and
+east pins are in place, but each of the 564 north and south pins lies 0.96 to 1.25 um west of release 1.0's::
+
+  pass  order of the north edge pins, 244 pins
+  pass  order of the south edge pins, 320 pins
+  MISS  pin ar_addr[0]: rectangle 178.272 86.208 178.296 86.4 in the table, 177.072 86.208 177.096 86.4 in the LEF
+  MISS  pin tu_aw_valid: rectangle 276.864 0 276.888 0.192 in the table, 275.904 0 275.928 0.192 in the LEF
+
+The flow's pin placement keeps the order and the sides of the pin order file but places the pins for the netlist
+that it is given. Releases 1.1 and 1.2 kept the pins because their netlists were release 1.0's to the byte; r28's
+netlist is new. The next run must place every pin from release 1.0's table.
 
 Before and after
 ----------------
 
-@BEFOREAFTER@
+.. list-table:: r27g (release 1.2) against r28g (release 1.2.1)
+   :header-rows: 1
+
+   * - figure
+     - r27g
+     - r28g
+   * - setup at SS, func/mbist/capture
+     - +2.1 ps
+     - +5.4 ps
+   * - output setup at SS
+     - +31.2 ps
+     - +29.8 ps
+   * - hold at FF
+     - +9.6 ps
+     - +9.5 ps
+   * - shift setup at SS
+     - +4.057 ns
+     - +4.103 ns
+   * - clock slew at TT, clk_fab port skew at SS
+     - 53.7 ps, 38.4 ps
+     - 44.8 ps, 34.0 ps
+   * - worst electrical slew
+     - 315.2 ps
+     - 278.6 ps
+   * - clk_fab spread at SS / FF (project)
+     - 69.0 / 53.9 ps
+     - 92.9 / 71.0 ps
+   * - cells synthesised, placed
+     - 47,704, 58,688
+     - 46,783, 57,398
+   * - SLVT share
+     - 8.12%
+     - 7.90%
+   * - power, IR drop VDD / VSS
+     - 62.96 mW, 1.21 / 1.24%
+     - 62.82 mW, 1.24 / 1.27%
+   * - mutants, coverage
+     - 27 of 30 and 19 of 20, 98.2% / 95.2%
+     - 27 of 30 and 19 of 20, 97.8% / 94.7%
+   * - footprint
+     - FOOTPRINT PASS
+     - FOOTPRINT FAIL (north and south pins about 1 um west)
 
 Not checked or open
 -------------------
 
-@OPEN@
+* Footprint: FOOTPRINT FAIL on the north and south pins (above).
+* ``make views-check-fails``, ``make layout-check-tests``, ``make scan-shift-cut`` and ``make tap-mbist-fault`` were
+  not run on r28g.
+* The r28 clone's own ``make signoff`` did not finish: it was stopped in the last-miss stage, and r28g was made again
+  in the second clone with the extended stage. A single clean run at one commit of the whole release was not made.
+* Open as in release 1.2: the outline goal (SIGNOFF OPEN), the project's clk_fab spread (92.9 ps, grown with the ECO
+  passes' useful skew), four surviving mutants, the TU owner's acceptance of the abstract.

@@ -9,57 +9,54 @@ a hit in 7 cycles (8 with a bank conflict). It is one flat hardened level on
 ASAP7 at 1.066 GHz, with about 59,000 placed instances (47,704 synthesised cells) and nine SRAM macros, full
 scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout, run r27g](runs/r27g_routing.png)
+![routed layout, run r28g](runs/r28g_routing.png)
 
-Routed layout of run r27g, the layout of release 1.2 (the finish stage's
+Routed layout of run r28g, the layout of release 1.2.1 (the finish stage's
 picture): walk cache and banks 0 and 1 west, ingress, region check and results
 in the middle, banks 2 and 3 east. Each bank is a tag macro (top) and a data
-macro (full height) across a logic channel. Release 1.2 keeps release 1.0's
-footprint (outline, macro sites, pins and the M8 and M9 supply shapes) and
-release 1.1's layout; its shift constraints clock every register.
+macro (full height) across a logic channel. Release 1.2.1 keeps release 1.0's
+outline, macro sites and pin order and release 1.2's flow and constraints,
+with the RTL of the two mends; its north and south pins moved by about 1 um
+(below).
 
 ## Targets and results
 
-Figures come from run r27g unless another run is named. r27 is one `make
-signoff FLOW_VARIANT=r27 FLOW_CORES=8` from a clean clone of commit bcd819f
-with `build/` on an empty folder, no fast-forward and nothing reused:
-synthesis to detailed routing (r27), the first ECO pass (r27e), the second
-(r27f), the last-miss stage (r27g), the whole sign-off run and the project's
-checks, 221 minutes on 8 threads; then the views, their check and the
-footprint check on r27g (run records, Release run of release 1.2). Every
-stage's content equals release 1.1's run r26 (`make compare-runs`): the
-synthesis, placed and tree databases to the byte, and from global routing on
-the same DEF, netlist, parasitics and GDS in databases whose bytes are not
-repeatable from run to run. The sign-off figures are in `runs/signoff.csv`.
-Figures that rest on the fakeram models (typical view only: timing through the
-macros, power, IR drop) are estimates.
+Figures come from run r28g unless another run is named. r28 is one `make
+signoff FLOW_VARIANT=r28 FLOW_CORES=8` from a clean clone of commit b0a6392
+with `build/` on an empty folder: synthesis to detailed routing (r28), the
+first ECO pass (r28e) and the second (r28f). The last-miss stage (r28g), the
+whole sign-off run and the project's checks ran at 6d31502 on the same build
+folder, since that stage had to be extended for r28f's misses at output
+ports (run records, Release run of release 1.2.1). The sign-off figures are in
+`runs/signoff.csv`. Figures that rest on the fakeram models (typical view
+only: timing through the macros, power, IR drop) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r27g whole sign-off run, bench `test=hits` |
-| longest hit, port to port | <= 8 cycles | 8 | r27g, bench `test=hits` |
-| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r27g, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: 9 of 9 pass |
-| line and branch coverage | 90% | 98.2% lines, 95.2% branches | r27g (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r27g (also in CI) |
-| size | about 50,000 instances | 58,688 placed cells, 47,704 synthesised | r27g, `make check-slvt` |
-| scan chains | 12, within 2% | 12 chains of 788 to 789, shift passes on the final netlist | r27g, `make scan-shift` |
-| utilization at first placement | 53% | 43.0% (open, DR-9); 46.4% routed | CI placement of commit 3ce35c1; r27g |
-| outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r27g |
-| footprint of release 1.0 | unchanged | outline, 1,015 signal pins (side, layer, rectangle, order) and 51 + 51 supply shapes equal | r27g, `make footprint-check` |
-| SLVT share | <= 28% of cells | 8.12% | r27g, `make check-slvt` |
-| global route | no overflow | 0 | r27 |
-| clock spread, clk_fab at SS (project's check) | 30 ps | 69.0 ps (53.9 ps at FF) | r27g, `flow/check_clocks.tcl` |
-| clock port skew | <= 46.9 ps | 38.4 ps | r27g |
-| clock slew at TT | <= 60 ps | 53.7 ps | r27g |
-| routed setup slack at SS, func/mbist/capture | >= 0 | +2.1 ps; outputs +31.2 ps | r27g |
-| shift, every register clocked | >= 0 at SS and FF | setup +4.06 ns at SS (a clock gate's enable check), outputs +4.47 ns; hold +22.7 ps at SS, +9.6 ps at FF | r27g; `make mode-check`: 9,506 of 9,506 register clock pins with their active edge in every mode at SS and FF |
-| routed hold slack, every mode | >= 0 | +9.6 ps (FF) | r27g |
-| electrical slew and capacitance | <= 320 ps | met (315.2 ps at SS) | r27g |
-| routing and DRC markers | 0 beyond stock | 0; routing, drc and lvs pass | r27g |
-| static IR drop at the workload | <= 2.4% | 1.21% VDD, 1.24% VSS (8.5 and 8.7 mV at 62.96 mW, estimate) | r27g |
-| static IR drop at 1.25 times the stated load | <= 3% | 2.10% VDD, 2.29% VSS (solved on the stated-load map, 98.73 mW, estimate) | r27g, `make ir-stated-load` |
-| output timing views against flat timing | 1 ps at inputs, 5 ps at outputs | late and early views within 0.22 ps in every mode and corner | r27g, `make views-check` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, the outline goal open | r27g whole sign-off run |
+| sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r28g whole sign-off run, bench `test=hits` |
+| longest hit, port to port | <= 8 cycles | 8 | r28g, bench `test=hits` |
+| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r28g, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: @TAP@ |
+| line and branch coverage | 90% | 97.8% lines, 94.7% branches | r28g (also in CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r28g (also in CI) |
+| size | about 50,000 instances | 57,398 placed cells, 46,783 synthesised | r28g, `make check-slvt` |
+| scan chains | 12, within 2% | 12 chains of 788 to 789, shift @SHIFT@ on the final netlist | r28g, `make scan-shift` |
+| utilization at first placement | 53% | 43.0% (open, DR-9) | CI placement of commit 3ce35c1 |
+| outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r28g |
+| footprint of release 1.0 | unchanged | **FOOTPRINT FAIL**: outline, pin order on all four edges and the west and east pins equal, but all 564 north and south pins lie 0.96 to 1.25 um west of release 1.0's (open) | r28g, `make footprint-check` |
+| SLVT share | <= 28% of cells | 7.90% | r28g, `make check-slvt` |
+| global route | no overflow | 0 | r28 |
+| clock spread, clk_fab at SS (project's check) | 30 ps | 92.9 ps (71.0 ps at FF) | r28g, `flow/check_clocks.tcl` |
+| clock port skew | <= 46.9 ps | 34.0 ps | r28g |
+| clock slew at TT | <= 60 ps | 44.8 ps | r28g |
+| routed setup slack at SS, func/mbist/capture | >= 0 | +5.4 ps; outputs +29.8 ps | r28g |
+| shift, every register clocked | >= 0 at SS and FF | setup +4.10 ns at SS (a clock gate's enable check), outputs +4.47 ns; hold +9.5 ps at SS and FF | r28g; `make mode-check`: @MODES@ |
+| routed hold slack, every mode | >= 0 | +9.5 ps (SS and FF) | r28g |
+| electrical slew and capacitance | <= 320 ps | met (278.6 ps at SS) | r28g |
+| routing and DRC markers | 0 beyond stock | 0; routing, drc and lvs pass | r28g |
+| static IR drop at the workload | <= 2.4% | 1.24% VDD, 1.27% VSS (8.7 and 8.9 mV at 62.82 mW, estimate) | r28g |
+| static IR drop at 1.25 times the stated load | <= 3% | @IRLOAD@ | r28g, `make ir-stated-load` |
+| output timing views against flat timing | 1 ps at inputs, 5 ps at outputs | late and early views within 0.28 ps in every mode and corner | r28g, `make views-check` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, the outline goal open | r28g whole sign-off run |
 
 Release 1.0 gave 2.99% VDD and 2.73% VSS at 1.25 times the stated load. That
 figure was derived from the workload's drop by one total-power ratio and is
@@ -85,7 +82,7 @@ parked with a fault code now holds a sync mark, so a sync completes only after
 the TU has taken it, and the register port's held read data and error no
 longer change while clk_cfg may be taking them in a fab reset (design review,
 DR-21 and DR-11). Its layout is run r28g, a new `make signoff` run on the
-mended RTL with release 1.2's flow and footprint, and its sign-off and the
+mended RTL with release 1.2's flow, and its sign-off and the
 project's checks ran at a later commit on that layout (run records, Release
 run of release 1.2.1). It is not signed off: only SIGNOFF PASS signs off.
 Release 1.2 (run r27g, commit bcd819f), 1.1 (r26g, 23f026f) and 1.0 (r25f,
@@ -110,8 +107,11 @@ the drop at the stated load on its own map, the hand-off views with late and
 early arcs and their check, the footprint check against release 1.0, test
 procedures and integration notes.
 
-Open: the outline goal that the 84 um macro rules out in a 5:1 die (in
-`signoff/pending`), the project's 30 ps clk_fab spread target (in
+Open: release 1.0's footprint, which r28g misses (`make footprint-check`:
+every north and south pin about 1 um west of its place, since the flow's pin
+placement follows the new netlist; the next run must place the pins from
+release 1.0's table), the outline goal that the 84 um macro rules out in a
+5:1 die (in `signoff/pending`), the project's 30 ps clk_fab spread target (in
 `signoff/pending`), the databases' MD5 sums from global routing on, which do
 not repeat from run to run although their content does, and four surviving
 mutants, each with its reason in the run records (Release run of release
