@@ -329,6 +329,11 @@ def main():
     try:
         limits = tomllib.loads(Path(arguments.limits).read_text())
         config = tomllib.loads(Path(arguments.config).read_text())
+        # The power sources may sit in a file that the configuration includes
+        for name in config.get("include", []):
+            included = tomllib.loads(Path(name).read_text()).get("power", {})
+            if "sources" in included and "sources" not in config.get("power", {}):
+                config["power"] = included
         macro_mw = limits["power"]["macro_mw"]
         sources = {net: config["power"]["sources"][net] for net in RAILS}
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:

@@ -48,7 +48,7 @@ What was run
      - 8 flops and 46 gates swapped to SLVT
    * - whole sign-off run on r28g, project checks
      - 06:22
-     - @SIGNOFF_END@
+     - 06:58
      -
 
 Timing through the stages
@@ -133,7 +133,23 @@ walk in ``walk_errors``, the fab reset from each clk_fab cycle of a register acc
 Project checks on r28g
 ----------------------
 
-@CHECKS@
+From ``make signoff-checks`` in the second clone:
+
+* ``make mode-check``: MODE CHECK PASS, 9,506 register clock pins, 0 clock arcs stopped by a constant and 0
+  registers without their active edge in func, shift, capture and mbist at SS and FF.
+* SLVT 7.90% of cells (4,532 of 57,398); floorplan and scan targets met; clk_fab spread 92.9 ps at SS (333.5 to
+  426.4 ps, mean 354.8) and 71.0 ps at FF (MISS against the project's 30 ps, in ``signoff/pending``).
+* Scan shift on the final netlist: 12 passed, 0 failed, chains of 788 and 789, 9,466 of 9,466 scan flops;
+  FOUR-STATE PASS; TAP MBIST PASS, 9 of 9 macros.
+* Drop at the stated load: the target failed in ``signoff-checks`` with ``IR STATED LOAD FAIL: no macro figures or
+  power sources: 'power'``. ``flow/ir_stated_load.py`` read the power sources from ``signoff/ssf.toml``, which since
+  the configuration's split keeps them in the included ``signoff/ssf_block.toml``; the script now takes them from
+  an included file. Run again on the same sign-off folder: IR STATED LOAD PASS, 2.211% VDD and 2.359% VSS at
+  98.57 mW, worst at ``u_walk.g_mt[3].u_mt_gate.u_icg_part10``. Its negative test (``tests/ir_stated_load_fails.sh``)
+  was not run again after the change.
+
+``make record-images FLOW_VARIANT=r28g``: ``runs/r28g_routing.png``, ``runs/r28g_clocks.png`` and
+``runs/r28g_congestion.png``.
 
 Views
 -----

@@ -50,3 +50,4 @@ r27v,2026-12-26,c969983 (working tree),6_final (GDS),-324.0,,"+7.0 (FF, every mo
 r28,2026-12-27,b0a6392,5_route,-20.3 (flow figure read by the first ECO pass),,-4.2 (flow figure),0,0,,,,"REGIONS 20; release run of release 1.2.1 on the RTL of d4f395e (sync marks on requests parked with a fault code, no refuse during the fab reset): make signoff FLOW_VARIANT=r28 FLOW_CORES=8 from a clean clone of b0a6392, build/ on an empty cache folder; global route 0 overflow; detailed route 0 violations; 114 minutes to the routed database; runs/r28_release.rst"
 r28e,2026-12-27,b0a6392,6_final (GDS),-36.2 (flow figure),-762.8,+8.7 (flow figure),0,0,,,,"REGIONS 20; first ECO pass: repaired to +16.4 ps before routing (3 clock gates sized, useful skew 28 parts, 84 hold buffers, 425 cells new or resized), routed -36.2 ps; ar_sid[9] to u_aw_ingress.ready_q through a 151 ps hold buffer at the port -28.9 ps at SS in func; runs/r28_release.rst"
 r28f,2026-12-27,b0a6392,6_final (GDS),-10.2 (flow figure; -13.7 at SS in func),-12.9,+9.5 (flow figure),0,0,,,,"REGIONS 20; second ECO pass: +17.3 ps before routing (useful skew 38 parts, 33 hold buffers, 202 cells new or resized), routed -10.2 ps; at SS in func -13.7 ps on tu_ar_ctx[11] (output paths of the AR verdict select), which b0a6392's last-miss stage could not mend; runs/r28_release.rst"
+r28g,2026-12-27,6d31502,6_final (GDS),+5.4,0,"+9.5 (SS and FF, every mode; shift +9.5 with every register clocked)",0,0 (routing 6 of 6 items; drc and lvs pass),8723.5 cells + 7820.4 macros,57398 placed (46783 synthesised),,"REGIONS 20; layout of release 1.2.1 (RTL of d4f395e); last-miss stage extended to output paths and paths into SLVT flops, in rounds: -13.7 ps on tu_ar_ctx[11] to +5.4 ps with 8 flops and 46 gates to SLVT, hold +9.55 ps at FF; whole sign-off run with --record: SIGNOFF OPEN, 26 passed, only the outline goal open; outputs +29.8 ps, shift setup +4.103 ns, clock slew 44.8 ps TT, port skew 34.0 ps, electrical 278.6 ps, power 62.82 mW, IR 1.24% VDD / 1.27% VSS, at 1.25 times the stated load 2.21% / 2.36%; gate-level bench 24 of 24 with both mends' cases; mutants 27 of 30 and 19 of 20, coverage 97.8% / 94.7%; mode check PASS, SLVT 7.90%, clk_fab spread 92.9 ps SS / 71.0 ps FF (MISS, pending), scan shift 12 passed, four-state pass, TAP MBIST 9 of 9; views check PASS (0.28 ps), views-top 15 of 15; footprint FAIL (564 north and south pins 0.96 to 1.25 um west of release 1.0's); runs/r28_release.rst"

@@ -35,11 +35,11 @@ only: timing through the macros, power, IR drop) are estimates.
 |---|---|---|---|
 | sustained lookups, uniformly random hits | >= 1600 per 1000 cycles | 1735 | r28g whole sign-off run, bench `test=hits` |
 | longest hit, port to port | <= 8 cycles | 8 | r28g, bench `test=hits` |
-| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r28g, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: @TAP@ |
+| MBIST cycles, March C- on all nine macros | < 20,000 | 2,640 | r28g, bench `test=bist`; through the TAP pins on the final netlist, `make tap-mbist`: 9 of 9 pass |
 | line and branch coverage | 90% | 97.8% lines, 94.7% branches | r28g (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r28g (also in CI) |
 | size | about 50,000 instances | 57,398 placed cells, 46,783 synthesised | r28g, `make check-slvt` |
-| scan chains | 12, within 2% | 12 chains of 788 to 789, shift @SHIFT@ on the final netlist | r28g, `make scan-shift` |
+| scan chains | 12, within 2% | 12 chains of 788 to 789, shift passes 12 of 12 on the final netlist | r28g, `make scan-shift` |
 | utilization at first placement | 53% | 43.0% (open, DR-9) | CI placement of commit 3ce35c1 |
 | outline | die at most 30,450 um2 | 37,324.8 um2 (open: the 84 um macro in a 5:1 die, DR-9) | r28g |
 | footprint of release 1.0 | unchanged | **FOOTPRINT FAIL**: outline, pin order on all four edges and the west and east pins equal, but all 564 north and south pins lie 0.96 to 1.25 um west of release 1.0's (open) | r28g, `make footprint-check` |
@@ -49,12 +49,12 @@ only: timing through the macros, power, IR drop) are estimates.
 | clock port skew | <= 46.9 ps | 34.0 ps | r28g |
 | clock slew at TT | <= 60 ps | 44.8 ps | r28g |
 | routed setup slack at SS, func/mbist/capture | >= 0 | +5.4 ps; outputs +29.8 ps | r28g |
-| shift, every register clocked | >= 0 at SS and FF | setup +4.10 ns at SS (a clock gate's enable check), outputs +4.47 ns; hold +9.5 ps at SS and FF | r28g; `make mode-check`: @MODES@ |
+| shift, every register clocked | >= 0 at SS and FF | setup +4.10 ns at SS (a clock gate's enable check), outputs +4.47 ns; hold +9.5 ps at SS and FF | r28g; `make mode-check`: 9,506 of 9,506 register clock pins with their active edge in every mode at SS and FF |
 | routed hold slack, every mode | >= 0 | +9.5 ps (SS and FF) | r28g |
 | electrical slew and capacitance | <= 320 ps | met (278.6 ps at SS) | r28g |
 | routing and DRC markers | 0 beyond stock | 0; routing, drc and lvs pass | r28g |
 | static IR drop at the workload | <= 2.4% | 1.24% VDD, 1.27% VSS (8.7 and 8.9 mV at 62.82 mW, estimate) | r28g |
-| static IR drop at 1.25 times the stated load | <= 3% | @IRLOAD@ | r28g, `make ir-stated-load` |
+| static IR drop at 1.25 times the stated load | <= 3% | 2.21% VDD, 2.36% VSS (solved on the stated-load map, 98.57 mW, estimate) | r28g, `make ir-stated-load` |
 | output timing views against flat timing | 1 ps at inputs, 5 ps at outputs | late and early views within 0.28 ps in every mode and corner | r28g, `make views-check` |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, the outline goal open | r28g whole sign-off run |
 
