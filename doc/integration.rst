@@ -9,9 +9,12 @@ enter on the north edge, leave on the south edge, walk reads and commands use
 the west edge toward the NoC router, and the register port, the TAP and the
 test control pins are on the east edge. These notes give what the chip level
 must provide at the block's pins. Every figure comes from run r27g, the
-layout of release 1.2, unless another run is named. Its sign-off run ends SIGNOFF
-OPEN: every check passes but the outline goal, so the block is not signed off
-(see the last section).
+layout of release 1.2, unless another run is named. Release 1.2.1's layout
+r28g has its own figures in the release note, and its sign-off run also ends
+SIGNOFF OPEN on the outline goal alone, so the block is not signed off (see
+the last section). Its north and south pins lie 0.96 to 1.25 um west of the
+places in the pin table below, which is r27g's, so a chip that places release
+1.2.1 must take the pins from its LEF.
 
 Clocks
 ======
