@@ -145,8 +145,9 @@ From ``make signoff-checks`` in the second clone:
   power sources: 'power'``. ``flow/ir_stated_load.py`` read the power sources from ``signoff/ssf.toml``, which since
   the configuration's split keeps them in the included ``signoff/ssf_block.toml``; the script now takes them from
   an included file. Run again on the same sign-off folder: IR STATED LOAD PASS, 2.211% VDD and 2.359% VSS at
-  98.57 mW, worst at ``u_walk.g_mt[3].u_mt_gate.u_icg_part10``. Its negative test (``tests/ir_stated_load_fails.sh``)
-  was not run again after the change.
+  98.57 mW, worst at ``u_walk.g_mt[3].u_mt_gate.u_icg_part10``. Its negative test (``tests/ir_stated_load_fails.sh``) on
+  the same folder after the change rejected the walk unit at three times its power (4.727% VDD) and a run without
+  instance powers, as it must.
 
 ``make record-images FLOW_VARIANT=r28g``: ``runs/r28g_routing.png``, ``runs/r28g_clocks.png`` and
 ``runs/r28g_congestion.png``.
