@@ -185,8 +185,9 @@ their ``+test=`` argument.
      - medium
      - The sync marks requests parked with a fault code, and a request that
        parks or goes back to waiting with a fault code keeps its mark, so
-       they leave before the sync completes. The sync bound grows with it
-       (specification, Commands, invalidation and sync).
+       they leave before the sync completes. A sync that such a request
+       holds has a bound of its own (specification, Commands, invalidation
+       and sync).
      - message model (old rule ``FAULTED_UNMARKED``); ``sibling``;
        ``walk_errors`` (a faulted request behind a held walk, its entry
        repaired, invalidated and synced); ``+test=sync_worst`` by hand

@@ -116,11 +116,9 @@ and the refuse path then reloads the held read word while clk_cfg may be
 taking it, so ``reg_rdata`` can be torn.
 
 Software that waits for a sync must allow for the specification's sync bound
-(Commands, invalidation and sync), 17L + 1,550 clk_fab cycles for walk reads
-answered within L cycles. A request parked with a fault code holds the sync
-until the TU has taken it, and the requests ahead of it in its miss queue may
-each have to walk again first. The bound assumes that no request accepted
-after the sync misses, since later misses can hold the walk trackers.
+(Commands, invalidation and sync), which depends on whether a request parked
+with a fault code holds the sync, and holds only under the conditions given
+there.
 
 In both scan modes ``test_mode`` takes each reset pin around its
 synchronizer, and the tester holds all three resets inactive. The test

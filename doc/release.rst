@@ -21,9 +21,9 @@ What changed, and why
   with a fault code as parked, so a sync left it unmarked and completed before
   it. A repaired, invalidated and synced stream table entry could then still
   be answered with its old fault. Such a request is now marked, and a request
-  that parks or goes back to waiting with a fault code keeps its mark. The
-  sync bound is derived again for the mended design (specification, Commands,
-  invalidation and sync): 17L + 1,550 cycles.
+  that parks or goes back to waiting with a fault code keeps its mark. A
+  sync that such a request holds has a bound of its own, and other syncs keep
+  release 1.2's figure (specification, Commands, invalidation and sync).
 * Register port (DR-11). The fab reset left the refuse path open while the
   front end's request was still high, so the held read word and error were
   reloaded while clk_cfg could be taking them. The refuse path is now shut
@@ -109,10 +109,10 @@ Open items
 * Project clock check: clk_fab spread 92.9 ps at SS and 71.0 ps at FF against
   the project's 30 ps; in ``signoff/pending``.
 * Setup margin +5.4 ps at SS, after the last-miss stage took 46 gates to SLVT.
-* The sync bound holds only without misses after the sync; the mark on a
-  request that parks in its StreamID's fault broadcast is reached by no test;
-  a fab reset shorter than 20 ns can still tear the held read word (README,
-  weaknesses).
+* The sync bound holds only under the specification's conditions; the mark
+  on a request that parks in its StreamID's fault broadcast is reached by no
+  test; a fab reset shorter than 20 ns can still tear the held read word
+  (README, weaknesses).
 * Mutants: four survivors with their reasons (run records, Release run of
   release 1.0).
 * Acceptance of the abstract in the top-level floorplan is the

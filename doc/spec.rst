@@ -441,14 +441,46 @@ old row.
   fault code leaves only after every request ahead of it in its miss queue,
   and each of those can have to walk again because an invalidate made its
   walk stale or cleared its entry, so a sync can wait for up to seven such
-  walks in turn. When the TU and the walk port are always ready, every walk
-  read is answered within L cycles of its address handshake, no request
-  accepted after the sync command misses and every replay that follows a
-  request's own fill hits, ``cmd_sync_valid`` rises within 17L + 1,550
-  cycles of the edge that takes the sync command.
+  walks in turn. Where no request parked with a fault code holds a mark,
+  ``cmd_sync_valid`` rises within 2L + 450 cycles of the edge that takes the
+  sync command when the TU and the walk port are always ready and every walk
+  read is answered within L cycles of its address handshake, whatever is
+  accepted after the sync. Where such a request holds a mark,
+  ``cmd_sync_valid`` rises within 17L + 1,550 cycles of that edge when the TU
+  and the walk port are always ready, every walk read is answered within L
+  cycles of its address handshake, no request accepted after the sync command
+  misses and every replay that follows a request's own fill hits. Without
+  the last two conditions no bound is derived for such a sync: misses after
+  the sync can hold the trackers that the head of a miss queue needs, and AR
+  takes a free tracker before AW.
 
-The sync bound is the sum of the waits below, rounded up. The earlier command
-adds nothing, because the sync command is taken only after it has ended. Walks
+Each sync bound is the sum of its waits below, rounded up. The earlier command
+adds nothing to either, because the sync command is taken only after it has
+ended.
+
+Where no request parked with a fault code holds a mark, the sync waits for the
+walks that were active when it started and for the marks of the pipeline and
+the output queue. Requests accepted after the sync take no mark once it has
+started, and the sync does not wait for their walks, so they add nothing. The
+two waits run side by side, and the bound adds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait
+     - cycles
+   * - the walks that were active when the sync started, to their done
+       broadcast, eight fills queued on one bank included
+     - 2L + 425
+   * - the drain of the marks: each marked request's way through edges 0 to
+       6 and the output queue, or to its park without a fault code, and the
+       edge that raises ``cmd_sync_valid``
+     - 21
+   * - sum
+     - 2L + 446
+
+Where a request parked with a fault code holds a mark, the sync also waits
+until that request has left, and the waits are those of the table below. Walks
 that were active when the sync started end within 2L + 425 cycles, eight fills
 queued on one bank included, while these waits run.
 

@@ -850,9 +850,11 @@ module ssf_tb;
   int     sync_last_bound = 0;
   logic [15:0] sync_tag_next = 16'h100;
 
-  // The specification's sync bound, 17L + 1550 cycles from the edge that takes the sync to the edge that raises
-  // cmd_sync_valid, checked where the TU and the walk port are always ready. L is the longest latency that a read
-  // can still get from the memory model, plus eight beats that can queue ahead of it on the read data channel.
+  // The specification's bound for a sync that a request parked with a fault code holds, 17L + 1550 cycles from the
+  // edge that takes the sync to the edge that raises cmd_sync_valid, checked at every sync where the TU and the walk
+  // port are always ready; the smaller bound for a sync that no such request holds is not checked. L is the longest
+  // latency that a read can still get from the memory model, plus 9 for the beats that can queue ahead of it on the
+  // read data channel.
   function automatic int sync_limit();
     int longest;
     longest = mem_lat_max;

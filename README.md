@@ -122,12 +122,12 @@ it.
 Weaknesses, listed in the specification and the integration notes where they
 bear on use:
 
-- The sync bound, 17L + 1,550 cycles from the edge that takes the sync
-  (specification, Commands, invalidation and sync), holds only when no
-  request accepted after the sync misses and every replay after a request's
-  own fill hits. Misses after the sync can hold the trackers that a queue
-  head needs, and AR takes a free tracker before AW, so without those
-  conditions no bound was derived.
+- The sync bound holds only under the conditions that the specification
+  gives (Commands, invalidation and sync); for a sync that a request parked
+  with a fault code holds, misses after the sync leave it without a bound.
+  The bench checks the bound for a sync that such a request holds at every
+  sync that it times with the TU and the walk port always ready. It does not
+  check the smaller bound of the other syncs.
 - The mark kept on a request that parks, or goes back to waiting, in the
   cycle of its StreamID's fault broadcast (`push_faulted`,
   `requeue_faulted`) follows the specification's rule, but no test reaches
